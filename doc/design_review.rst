@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements, with concrete cases worked through step by step. Each fault
+below was shown with a failing case, and the design carries the fix. The last
+column names the testbench run (``+test=NAME``) or flow run that covers it.
+Where that run has not been made yet, the status table in the README says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An idle block gets one key whose feasible tuples are all in bank 0. With
+       two probe and two response stages the result came at cycle 29,
+       one over the latency limit of 28.
+     - high
+     - One probe stage and one response stage in the channels, and the
+       feasible set is held in the level-4 register. Latency is 18 plus the
+       tuples in the busiest bank, so 26 for eight.
+     - ``latency`` (1, 2 and 8 tuples in one bank, and all 32)
+   * - DR-2
+     - Three rules with one tuple mask that differ only in their ports have
+       the same masked key, so they hash to one two-way bucket and the third
+       cannot be stored.
+     - high
+     - The bucket hash covers the tuple ID. Software stores the third rule
+       under a second tuple ID with the same mask. Capacity is stated as 2,048
+       slots and the hash is given in the interface specification.
+     - ``tables`` (the three-rule case, and the model's hash against the
+       block)
+   * - DR-3
+     - At full bank load each rule commit took a probe cycle, so every commit
+       left one more entry in the queue for good. Latency grew past 28 after
+       six commits.
+     - medium
+     - Each rule command skips one admission slot, which gives the bank its
+       cycle back.
+     - ``commit_load`` (latency after the commits equals that before)
+   * - DR-4
+     - The credit loop was miscounted, so a queue of 8 had no margin.
+     - medium
+     - The loop is six cycles, stated in the interface specification, and a
+       queue of 8 keeps two entries of margin.
+     - ``workload`` at ``PROBE_QUEUE_DEPTH`` 8 and 14 (``make bench-depth``)
+   * - DR-5
+     - A placement-ordered chain changed clock tree without a lockup latch,
+       between ``clk`` and ``s_axi_aclk`` flops and between the top's channel
+       stages and a bank.
+     - medium
+     - A lockup latch at every change of clock tree, and the
+       ``s_axi_aclk`` flops grouped in one run of each chain.
+     - Scan shift simulation and shift-mode hold at both corners (not run
+       yet)
+   * - DR-6
+     - The banks left reset cycles after the top, so a credit from before the
+       reset reached a counter that had been reset. One probe was lost and
+       ``key_ready`` stayed low for good.
+     - high
+     - The top's own reset is delayed to match the banks', so every unit
+       leaves reset on the same edge, and ``rst_n`` is stretched to 16 cycles.
+       Assertions hold every credit counter within its queue depth.
+     - ``reset_core``, ``reset_min``
+   * - DR-7
+     - A core reset in mid-traffic cleared the tuple masks while the memories
+       kept their rules, and an AXI write accepted during it was lost.
+     - high
+     - The AXI ready signals stay low while the core is in reset, and
+       LOOKUP_ENABLE is clear after a core reset. The interface specification
+       lists what each reset leaves.
+     - ``reset_core``, ``reset_axi``, ``reset_tap``
+   * - DR-8
+     - BIST shared every memory port with lookups and table writes, so a
+       lookup read March data or BIST was starved.
+     - high
+     - A BIST request closes admission and table commands and waits until
+       every result is taken. LOOKUP_ENABLE is clear afterwards.
+     - ``bist`` (keys and a table write offered during the run)
+   * - DR-9
+     - ``tap_tdo`` launched on the falling edge had no time left inside the
+       block against a 10 ns budget.
+     - medium
+     - The 10 ns budget is referred to the falling edge, and the tester
+       samples one TCK period after launch.
+     - Sign-off timing of ``tap_tdo`` in every mode (not run yet)
+   * - DR-10
+     - Every lookup has eight feasible tuples in bank 0, so its queue never
+       empties and the skipped admission slot never reaches the bank. A
+       commit that waits for a free cycle hangs the AXI write, and one written
+       at a fixed delay displaces a probe.
+     - high
+     - A waiting commit or readback holds the queue pop for one cycle and
+       takes the memory port in the bubble. The credits absorb the delay.
+     - ``commit_load`` (commit under an eight-tuple backlog, response within
+       a bound)
+   * - DR-11
+     - A core reset cleared a bank table read that the AXI target had already
+       accepted, so ``s_axi_rvalid`` never came. An AXI reset alone left a
+       late reply that was taken as the answer to the next read.
+     - high
+     - An access cut by a core reset is answered SLVERR. After an AXI reset
+       the ready signals stay low until the core side is idle, and its reply
+       is dropped.
+     - ``reset_core``, ``reset_axi``, ``reset_min``
+   * - DR-12
+     - Two matching rules in two banks with equal priorities gave allow or
+       deny depending on which response came first, and the plan did not say
+       which end of the priority range wins.
+     - medium
+     - The lower priority value wins, and the lower rule ID wins a tie, in the
+       way select, the tracker merge and the reference model alike.
+     - ``tables`` (equal priorities with one bank backlogged)
