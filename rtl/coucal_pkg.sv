@@ -13,7 +13,6 @@ package coucal_pkg;
   localparam int KEY_WIDTH = 120;
   localparam int TAG_WIDTH = 8;
   localparam int RESULT_WIDTH = 40;
-  localparam int MASKED_KEY_WIDTH = 88;
 
   // Tuples, banks and lookups in flight
   localparam int TUPLES = 32;
@@ -26,11 +25,6 @@ package coucal_pkg;
   localparam int TRIE_LEVELS = 4;
   localparam int TRIE_ADDRESS_WIDTH = 11;
   localparam int TRIE_ENTRY_WIDTH = 39;
-
-  // Bucket memories
-  localparam int BUCKET_ADDRESS_WIDTH = 8;
-  localparam int RULE_WIDTH = 128;
-  localparam int PORTS_WIDTH = 64;
 
   // Bank configuration words
   localparam int CFG_ADDRESS_WIDTH = 6;
