@@ -85,33 +85,33 @@ module lookup_tracker
 
   // Compare responses pairwise
   // Among responses for one lookup the best survives, ties going to the lower bank.
-  always_comb begin
-    for (int first = 0; first < BANKS; first++) begin
-      for (int second = 0; second < BANKS; second++) begin
-        same_lookup[first][second] = response_valid[first] && response_valid[second]
-                                     && response_lookup[first] == response_lookup[second];
-        if (first < second) begin
-          wins[first][second] = !(rank(response_hit[second], response_priority[second], response_rule[second])
-                                  < rank(response_hit[first], response_priority[first], response_rule[first]));
-        end else begin
-          wins[first][second] = rank(response_hit[first], response_priority[first], response_rule[first])
-                                < rank(response_hit[second], response_priority[second], response_rule[second]);
-        end
+  for (genvar first = 0; first < BANKS; first++) begin : g_first
+    for (genvar second = 0; second < BANKS; second++) begin : g_second
+      assign same_lookup[first][second] = response_valid[first] && response_valid[second]
+                                          && response_lookup[first] == response_lookup[second];
+      if (first < second) begin : g_lower
+        assign wins[first][second] = !(rank(response_hit[second], response_priority[second], response_rule[second])
+                                       < rank(response_hit[first], response_priority[first], response_rule[first]));
+      end else begin : g_higher
+        assign wins[first][second] = rank(response_hit[first], response_priority[first], response_rule[first])
+                                     < rank(response_hit[second], response_priority[second], response_rule[second]);
       end
     end
-  end
 
-  always_comb begin
-    for (int first = 0; first < BANKS; first++) begin
-      keep[first] = response_valid[first];
-      merged_count[first] = '0;
-      for (int second = 0; second < BANKS; second++) begin
-        merged_count[first] = merged_count[first] + 3'(same_lookup[first][second]);
-        if (first != second && same_lookup[first][second] && !wins[first][second]) begin
-          keep[first] = 1'b0;
-        end
+    // Keep only the best response of each lookup
+    logic [BANKS-1:0] beaten;
+
+    for (genvar second = 0; second < BANKS; second++) begin : g_beaten
+      if (first == second) begin : g_self
+        assign beaten[second] = 1'b0;
+      end else begin : g_other
+        assign beaten[second] = same_lookup[first][second] && !wins[first][second];
       end
     end
+
+    assign keep[first] = response_valid[first] && !(|beaten);
+    assign merged_count[first] = 3'(same_lookup[first][0]) + 3'(same_lookup[first][1])
+                                 + 3'(same_lookup[first][2]) + 3'(same_lookup[first][3]);
   end
 
   // Register the merged responses

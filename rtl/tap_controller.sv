@@ -14,24 +14,23 @@ module tap_controller (
   input  logic [23:0] bist_fail
 );
 
-  typedef enum logic [3:0] {
-    TEST_LOGIC_RESET,
-    RUN_TEST_IDLE,
-    SELECT_DR_SCAN,
-    CAPTURE_DR,
-    SHIFT_DR,
-    EXIT1_DR,
-    PAUSE_DR,
-    EXIT2_DR,
-    UPDATE_DR,
-    SELECT_IR_SCAN,
-    CAPTURE_IR,
-    SHIFT_IR,
-    EXIT1_IR,
-    PAUSE_IR,
-    EXIT2_IR,
-    UPDATE_IR
-  } tap_state_t;
+  // TAP states
+  localparam logic [3:0] TEST_LOGIC_RESET = 4'd0;
+  localparam logic [3:0] RUN_TEST_IDLE = 4'd1;
+  localparam logic [3:0] SELECT_DR_SCAN = 4'd2;
+  localparam logic [3:0] CAPTURE_DR = 4'd3;
+  localparam logic [3:0] SHIFT_DR = 4'd4;
+  localparam logic [3:0] EXIT1_DR = 4'd5;
+  localparam logic [3:0] PAUSE_DR = 4'd6;
+  localparam logic [3:0] EXIT2_DR = 4'd7;
+  localparam logic [3:0] UPDATE_DR = 4'd8;
+  localparam logic [3:0] SELECT_IR_SCAN = 4'd9;
+  localparam logic [3:0] CAPTURE_IR = 4'd10;
+  localparam logic [3:0] SHIFT_IR = 4'd11;
+  localparam logic [3:0] EXIT1_IR = 4'd12;
+  localparam logic [3:0] PAUSE_IR = 4'd13;
+  localparam logic [3:0] EXIT2_IR = 4'd14;
+  localparam logic [3:0] UPDATE_IR = 4'd15;
 
   localparam logic [3:0] IDCODE = 4'b0001;
   localparam logic [3:0] TEST_MODE = 4'b0010;
@@ -40,8 +39,8 @@ module tap_controller (
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
   localparam logic [31:0] IDCODE_VALUE = 32'h1C0CA001;
 
-  tap_state_t  state;
-  tap_state_t  next_state;
+  logic [3:0]  state;
+  logic [3:0]  next_state;
   logic [3:0]  instruction;
   logic [3:0]  instruction_shift;
   logic [31:0] data_shift;
