@@ -1,0 +1,74 @@
+{
+  "top": "probe_bank",
+  "files": [
+    "rtl/coucal_pkg.sv",
+    "rtl/probe_bank.sv",
+    "rtl/probe_queue.sv",
+    "rtl/key_hash.sv",
+    "rtl/bucket_match.sv",
+    "rtl/bank_config.sv",
+    "rtl/mbist_engine.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "coucal_tb",
+    "files": [
+      "rtl/coucal_pcl.sv",
+      "rtl/reset_control.sv",
+      "rtl/sync_cell.sv",
+      "rtl/key_input.sv",
+      "rtl/prefix_trie.sv",
+      "rtl/sram_2048x39.sv",
+      "rtl/tuple_filter.sv",
+      "rtl/probe_dispatch.sv",
+      "rtl/probe_pipe.sv",
+      "rtl/lookup_tracker.sv",
+      "rtl/axi_target.sv",
+      "rtl/tap_controller.sv",
+      "model/coucal_model.sv",
+      "tb/coucal_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/coucal_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/probe_bank/config.mk",
+    "sdc": [
+      "constraints/probe_bank/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
