@@ -260,8 +260,10 @@ Latency and throughput
 ----------------------
 
 Latency is counted in ``clk`` cycles from the edge that accepts the key to the
-first edge at which its result is valid. With the block otherwise idle, the
-latency is 18 plus the number of feasible tuples in the busiest bank:
+edge that loads its result, after which ``result_valid`` is high. A ready
+consumer therefore takes the result one edge later. With the block otherwise
+idle, the latency is 18 plus the number of feasible tuples in the busiest
+bank:
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +495,19 @@ behind it is in reset.
      - 20 ns
      - Resets the TAP at once, as in IEEE 1149.1
 
-After ``rst_n`` rises, ``key_ready`` is low for at least 19 cycles.
+``rst_n`` is sampled on every rising edge of ``clk``. If edge ``k`` is the
+first to sample it low, the core and every bank are in reset from edge
+``k+4``. Until then the block runs on, so a key may still be accepted and an
+AXI access may still be answered. An access that is accepted and not answered
+when the core enters reset is answered SLVERR. ``key_ready`` is low from edge
+``k+4``, and the AXI ready signals are low from edge ``k+6`` at the latest. If
+edge ``m`` is the first to sample ``rst_n`` high again, the core leaves reset
+at edge ``m+19`` and the AXI ready signals rise within two cycles after that.
+``key_ready`` stays low until software sets LOOKUP_ENABLE.
+
+``s_axi_aresetn`` is sampled on every rising edge of ``s_axi_aclk``. If edge
+``j`` of ``s_axi_aclk`` is the first to sample it low, the AXI side is in reset
+with its ready signals low from edge ``j+2``.
 
 .. list-table:: State after each reset
    :header-rows: 1
@@ -592,8 +606,8 @@ are:
      - bank b, way 1 port memory
 
 At the end of a passing run every memory holds zeros, so the tables are empty.
-LOOKUP_ENABLE is clear, and ``done`` stays set until the next run, a core reset
-or a TAP reset. Write the tables again and set LOOKUP_ENABLE to resume. A TAP
+LOOKUP_ENABLE is clear, and ``done`` stays set until the next run or a core
+reset. Write the tables again and set LOOKUP_ENABLE to resume. A TAP
 reset during a run ends it and leaves the tables undefined.
 
 In test mode the memories are never written, so scan capture cannot change the
