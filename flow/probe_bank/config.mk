@@ -1,0 +1,52 @@
+# Probe bank partition
+
+export DESIGN_NAME     = probe_bank
+export DESIGN_NICKNAME = probe_bank
+export PLATFORM        = asap7
+
+BANK_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export BANK_FLOW_DIR
+export PROJECT_ROOT ?= $(abspath $(BANK_FLOW_DIR)/../..)
+
+# Sources
+PROBE_QUEUE_DEPTH ?= 12
+BANK_RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/rtl/, \
+  coucal_pkg.sv probe_bank.sv probe_queue.sv key_hash.sv bucket_match.sv \
+  bank_config.sv mbist_engine.sv sram_256x128.sv sram_256x64.sv \
+  clock_gate.sv sync_cell.sv)
+export VERILOG_FILES   = $(BANK_RTL_FILES)
+export VERILOG_DEFINES = -DCOUCAL_PROBE_QUEUE_DEPTH=$(PROBE_QUEUE_DEPTH)
+export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/probe_bank/flow.sdc
+
+# Memories
+BANK_MACROS = fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(BANK_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export CORNER             = WC
+export ASAP7_USE_VT       = LVT RVT SLVT
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+
+# Floorplan
+export PRE_FLOORPLAN_TCL   = $(BANK_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(BANK_FLOW_DIR)/macros.tcl
+export IO_CONSTRAINTS      = $(BANK_FLOW_DIR)/pins.tcl
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 1.08
+
+# macros.tcl fixes the memories, so the macro placer only checks them. With
+# its stock 10 um halo a rule memory no longer fits the core (MPL-0006).
+export MACRO_PLACE_HALO    = 0 0
+export PDN_TCL             = $(BANK_FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY                 = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW_DIR)/place.tcl
+export MIN_ROUTING_LAYER             = M2
+export MAX_ROUTING_LAYER             = M6
+export TNS_END_PERCENT               = 100
