@@ -289,7 +289,7 @@ Credits
 ~~~~~~~
 
 The dispatcher holds one credit for each entry of a bank's probe queue
-(``PROBE_QUEUE_DEPTH``, 12 as built). A probe issued at edge ``n`` enters the
+(``PROBE_QUEUE_DEPTH``, 14 as built). A probe issued at edge ``n`` enters the
 bank's queue at ``n+2``. If the bank is idle it leaves the queue at ``n+3``,
 and its credit is back at the dispatcher at ``n+5`` and can issue a probe at
 ``n+6``. The credit loop is therefore six cycles, and a queue of 6 or more
@@ -465,7 +465,7 @@ any order. Each accepted access gets exactly one response unless
    * - Any access that was accepted before ``rst_n`` is asserted and not yet answered
      - SLVERR
      - Undefined
-   * - Any access while the core is in reset
+   * - Any access from edge ``k+6`` of a core reset until the core leaves reset (see Resets)
      - not accepted
      - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low
 
@@ -498,9 +498,13 @@ behind it is in reset.
 ``rst_n`` is sampled on every rising edge of ``clk``. If edge ``k`` is the
 first to sample it low, the core and every bank are in reset from edge
 ``k+4``. Until then the block runs on, so a key may still be accepted and an
-AXI access may still be answered. An access that is accepted and not answered
-when the core enters reset is answered SLVERR. ``key_ready`` is low from edge
-``k+4``, and the AXI ready signals are low from edge ``k+6`` at the latest. If
+AXI access may still be answered. ``key_ready`` is low from edge ``k+4`` and
+``result_valid`` from edge ``k+6``. The AXI side sees the core reset through a
+register on ``s_axi_aclk``, so its ready signals are low from edge ``k+6`` at
+the latest, and an access accepted up to then is answered SLVERR. A response
+that the core had finished before edge ``k+4`` can still reach the AXI ports
+as OKAY up to edge ``k+8``. Every other access that is accepted and not
+answered when the core enters reset is answered SLVERR. If
 edge ``m`` is the first to sample ``rst_n`` high again, the core leaves reset
 at edge ``m+19`` and the AXI ready signals rise within two cycles after that.
 ``key_ready`` stays low until software sets LOOKUP_ENABLE.

@@ -146,8 +146,11 @@ is therefore six cycles, and a queue of 8 keeps two entries of margin over it.
 Queue depth
 ~~~~~~~~~~~
 
-``PROBE_QUEUE_DEPTH`` is 12 as built. Any depth from 8 to 14 keeps the throughput,
-and shallower queues backpressure sooner when tuples cluster in one bank. The
+``PROBE_QUEUE_DEPTH`` is 14 as built. The first synthesis of a bank at depth
+12 gave about 9,900 cells against the plan's 20,000, and 14 is the allowed
+setting nearest that figure (about 10,450 cells). Any depth from 8 to 14 keeps
+the throughput, and shallower queues backpressure sooner when tuples cluster in
+one bank. The
 depth is set at compile time by the macro ``COUCAL_PROBE_QUEUE_DEPTH``, which the
 sustained workload uses to run at 8 and 14.
 

@@ -1,7 +1,7 @@
 // Coucal-PCL shared definitions
 
 `ifndef COUCAL_PROBE_QUEUE_DEPTH
-`define COUCAL_PROBE_QUEUE_DEPTH 12
+`define COUCAL_PROBE_QUEUE_DEPTH 14
 `endif
 
 package coucal_pkg;
