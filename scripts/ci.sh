@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+
+# Run one step, log it and record its outcome
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: $name started"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "pass $name $((SECONDS - start)) s" >> "$logs/results"
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    echo "fail $name $((SECONDS - start)) s" >> "$logs/results"
+    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $logs/$name.log:"
+    tail -25 "$logs/$name.log" | sed 's/^/  | /'
+  fi
+}
+
+# Check the bench, mutants and coverage on the RTL
+function_checks() {
+  step top-function signoff run signoff/coucal_pcl.toml -j 4 --only lock,design,bench,mutants,coverage \
+    --out build/signoff/ci.coucal_pcl.function
+  step bank-function signoff run signoff/probe_bank.toml -j 4 --only lock,design,bench \
+    --out build/signoff/ci.probe_bank.function
+}
+
+# Check throughput at both ends of the queue depth range, and the four-state reset
+bench_checks() {
+  step bench-depth make --no-print-directory bench-depth
+  step reset-xcheck scripts/reset_xcheck.sh build/ci/xcheck
+}
+
+function_checks &
+function_job=$!
+bench_checks &
+bench_job=$!
+
+# Place the bank and judge it, then the top's netlist
+step bank-flow make --no-print-directory ci-flow
+step bank-early make --no-print-directory signoff-early-bank
+step bank-floorplan make --no-print-directory bank-check
+step top-early make --no-print-directory signoff-early-top
+
+wait $function_job $bench_job
+
+# Summarise
+echo "ci: results"
+sed 's/^/  /' "$logs/results"
+passed=$(grep -c '^pass' "$logs/results")
+failed=$(grep -c '^fail' "$logs/results")
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
