@@ -109,6 +109,8 @@ module axi_target (
   logic        bank_access;
   logic        command_read;
   logic [1:0]  access_bank;
+  logic        bank_reply;
+  logic [31:0] bank_reply_data;
   logic [31:0] local_read_data;
   logic        trie_done;
   // Entry bits 38:37 are always zero and are not read back.
@@ -302,6 +304,24 @@ module axi_target (
   assign trie_done = trie_table ? destination_trie_done : source_trie_done;
   assign trie_read_data = trie_table ? destination_trie_read_data : source_trie_read_data;
 
+  // Register the bank replies near the target
+  // Replies cross the strip from the channel registers, so they get a stage of
+  // their own. Only one bank access is outstanding, so the replies are ORed.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      bank_reply <= 1'b0;
+    end else begin
+      bank_reply <= |cfg_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_reply_data <= ({32{cfg_done[0]}} & cfg_read_data[31:0])
+                       | ({32{cfg_done[1]}} & cfg_read_data[63:32])
+                       | ({32{cfg_done[2]}} & cfg_read_data[95:64])
+                       | ({32{cfg_done[3]}} & cfg_read_data[127:96]);
+  end
+
   // Run the access
   always_ff @(posedge clk) begin
     source_trie_request <= 1'b0;
@@ -402,12 +422,12 @@ module axi_target (
         end
 
         default: begin
-          if (cfg_done[access_bank]) begin
+          if (bank_reply) begin
             state <= IDLE;
             table_busy <= 1'b0;
             reply <= 1'b1;
             reply_response <= OKAY;
-            reply_data <= cfg_read_data[32 * access_bank +: 32];
+            reply_data <= bank_reply_data;
           end
         end
       endcase
