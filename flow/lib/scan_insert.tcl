@@ -2,7 +2,8 @@
 
 # Swap every DFFHQN flop for the SDFH of the same drive and Vt, with SE on the
 # enable port. SI stays open until the chains are stitched after placement.
-proc scan_insert { enable_port } {
+# Flops whose names match a pattern in keep stay plain.
+proc scan_insert { enable_port { keep {} } } {
   set db [ord::get_db]
   set block [ord::get_db_block]
 
@@ -20,6 +21,15 @@ proc scan_insert { enable_port } {
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if { ![regexp {^DFFHQNx([0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> drive suffix] } {
+      continue
+    }
+    set kept 0
+    foreach pattern $keep {
+      if { [string match $pattern [$inst getName]] } {
+        set kept 1
+      }
+    }
+    if { $kept } {
       continue
     }
     set scan_master [$db findMaster SDFHx${drive}_$suffix]

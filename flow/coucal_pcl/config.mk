@@ -1,0 +1,58 @@
+# Coucal-PCL top level
+
+export DESIGN_NAME     = coucal_pcl
+export DESIGN_NICKNAME = coucal_pcl
+export PLATFORM        = asap7
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export TOP_FLOW_DIR
+export PROJECT_ROOT ?= $(abspath $(TOP_FLOW_DIR)/../..)
+
+# Sources
+# The bank comes in as a black box from its Liberty view. Its own files stay
+# out, because slang elaborates every module it reads and would then look for
+# the bank's memories.
+BANK_ONLY_FILES = probe_bank.sv probe_queue.sv key_hash.sv bucket_match.sv \
+  bank_config.sv sram_256x128.sv sram_256x64.sv
+TOP_RTL_FILES ?= $(PROJECT_ROOT)/rtl/coucal_pkg.sv \
+  $(filter-out %/coucal_pkg.sv $(addprefix %/,$(BANK_ONLY_FILES)), \
+    $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(TOP_RTL_FILES)
+export SDC_FILE     ?= $(PROJECT_ROOT)/constraints/coucal_pcl/flow.sdc
+
+# Blocks
+BANK_VIEWS    ?= $(PROJECT_ROOT)/build/probe_bank/views
+BANK_LEF      ?= $(BANK_VIEWS)/probe_bank.lef
+BANK_SLOW_LIB ?= $(BANK_VIEWS)/probe_bank_slow.lib
+BANK_FAST_LIB ?= $(BANK_VIEWS)/probe_bank_fast.lib
+TRIE_LIB       = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(BANK_LEF)
+export ADDITIONAL_LIBS = $(TRIE_LIB) $(BANK_SLOW_LIB)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TRIE_LIB) $(BANK_SLOW_LIB)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TRIE_LIB) $(BANK_FAST_LIB)
+export CORNERS         = slow fast
+
+# Synthesis
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_BLACKBOXES      = probe_bank
+export CORNER                = WC
+export ASAP7_USE_VT          = LVT RVT SLVT
+export ADDER_MAP_FILE        =
+export SYNTH_ARGS            = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 833.3
+
+# Floorplan
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export IO_CONSTRAINTS      = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 0.54
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(TOP_FLOW_DIR)/bumps.tcl
+export TOP_BUMPS          ?= $(WORK_HOME)/bumps.txt
+
+# Placement
+export PLACE_DENSITY     = 0.55
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export TNS_END_PERCENT   = 100

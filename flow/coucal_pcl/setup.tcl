@@ -1,0 +1,33 @@
+# Coucal-PCL top settings
+
+# Blocks
+set ::setup(trie_master) fakeram7_2048x39
+set ::setup(bank_master) probe_bank
+set ::setup(banks)       {u_bank0 u_bank1 u_bank2 u_bank3}
+
+# Strip
+# A bank channel is kept one M5 track under 12 um, because placing a bank on
+# its pin tracks can move it down by up to a track.
+set ::setup(pin_channel)   12.0
+set ::setup(centre_column) 50.0
+set ::setup(bank_channel)  11.952
+# The west margin is a multiple of 0.432 um, so that a bank flush with the
+# core edge has its pins on the M5 tracks.
+set ::setup(margin_x)      1.296
+set ::setup(margin_y)      1.08
+
+# Pins
+set ::setup(west_pins)  {key_*}
+set ::setup(east_pins)  {result_*}
+set ::setup(pin_layers) {M4 M5}
+set ::setup(top_layer)  M7
+
+# Scan
+set ::setup(scan_enable) scan_en
+set ::setup(scan_in)     scan_in
+set ::setup(scan_out)    scan_out
+set ::setup(scan_chains) 16
+
+# Keep the TAP and the test-mode synchroniser out of the chains
+# They hold the test mode while the chains shift and capture.
+set ::setup(scan_keep)   {u_tap.* u_test_mode_sync.*}
