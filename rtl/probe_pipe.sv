@@ -67,7 +67,6 @@ module probe_pipe
       response_valid <= '0;
       bank_cfg_valid <= '0;
       cfg_done <= '0;
-      bank_bist_start <= '0;
       bist_done_stage <= '0;
       bist_fail <= '0;
     end else begin
@@ -76,7 +75,6 @@ module probe_pipe
       response_valid <= bank_resp_valid;
       bank_cfg_valid <= cfg_valid;
       cfg_done <= bank_cfg_done;
-      bank_bist_start <= {BANKS{bist_start}};
       bist_done_stage <= bank_bist_done;
       bist_fail <= bank_bist_fail;
     end
@@ -94,13 +92,30 @@ module probe_pipe
     response_hit <= bank_resp_hit;
     response_priority <= bank_resp_priority;
     response_rule <= bank_resp_rule;
-    bank_cfg_write <= {BANKS{cfg_write}};
-    bank_cfg_address <= {BANKS{cfg_address}};
-    bank_cfg_write_data <= {BANKS{cfg_write_data}};
     cfg_read_data <= bank_cfg_read_data;
   end
 
+  // Copy shared requests into every channel
+  // Keep the copies, since synthesis would otherwise merge the equal registers
+  // into one that drives all four banks across the strip.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank_bist_start <= '0;
+    end else begin
+      bank_bist_start <= {BANKS{bist_start}};
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    bank_cfg_write <= {BANKS{cfg_write}};
+    bank_cfg_address <= {BANKS{cfg_address}};
+    bank_cfg_write_data <= {BANKS{cfg_write_data}};
+  end
+
   // Delay the bank reset by its last stage
+  (* keep *)
   always_ff @(posedge clk) begin
     bank_rst_n <= {BANKS{bank_reset_n}};
   end
