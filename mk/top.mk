@@ -10,6 +10,7 @@ coucal_pcl_ORFS_ARGS = BANK_VIEWS=$(probe_bank_VIEWS)
 
 $(eval $(call flow_level,coucal_pcl,base,$(coucal_pcl_SOURCES)))
 $(coucal_pcl_RESULTS)/2_floorplan.odb: $(CURDIR)/flow/coucal_pcl/bumps.tcl
+$(coucal_pcl_RESULTS)/3_place.odb: $(CURDIR)/flow/coucal_pcl/resize.tcl
 
 # Bank views, from the bank flow when they are missing
 $(coucal_pcl_BANK_VIEWS) &:
@@ -25,3 +26,22 @@ top-floorplan: coucal_pcl-floorplan
 top-place: coucal_pcl-place
 top-timing: coucal_pcl-timing
 top-image: coucal_pcl-image
+
+# Floorplan check of the placed top
+.PHONY: top-check
+top-check: $(coucal_pcl_RESULTS)/3_place.odb
+	@echo "top: floorplan check of the placed top"
+	FLOW_ODB=$< FLOW_SETUP=$(CURDIR)/flow/coucal_pcl/setup.tcl \
+		$(call flow_openroad,coucal_pcl,base,$(CURDIR)/scripts/check_top.tcl)
+
+# Bump sources of the sign-off configuration against the grid step's
+TOP_SIGNOFF_CONFIG ?= signoff/coucal_pcl.toml
+.PHONY: top-bumps
+top-bumps: $(coucal_pcl_RESULTS)/2_floorplan.odb
+	@echo "top: bump sources of $(TOP_SIGNOFF_CONFIG) against $(coucal_pcl_WORK)/bumps.txt"
+	@test -s $(coucal_pcl_WORK)/bumps.txt
+	@while read -r line; do \
+		grep -qxF "$$line" $(TOP_SIGNOFF_CONFIG) || \
+		{ echo "top: FAIL $${line%% =*} differs, copy it from $(coucal_pcl_WORK)/bumps.txt"; exit 1; }; \
+	done < $(coucal_pcl_WORK)/bumps.txt
+	@echo "top: bump sources match"

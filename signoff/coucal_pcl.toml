@@ -96,8 +96,10 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold shift data across each change of clock tree in a chain"
 
-# Bump sources come from the grid step of the flow (build/coucal_pcl/bumps.txt), which places a
-# bump of each rail every 50 um over the strip on M9. Copy its two lines here once the grid is final.
+# Bump sources as the grid step of the flow writes them, one point on each M9 strap under a
+# 16 um pad, every 50 um for each rail. make top-bumps fails when the floorplan has moved them.
 [power]
 workload = "test=workload"
 mode = "func"
+sources.VDD = [["M9", 23.296, 18.685], ["M9", 15.296, 18.685], ["M9", 23.296, 68.685], ["M9", 15.296, 68.685], ["M9", 23.296, 118.685], ["M9", 15.296, 118.685], ["M9", 23.296, 168.685], ["M9", 15.296, 168.685], ["M9", 23.296, 218.685], ["M9", 15.296, 218.685], ["M9", 23.296, 268.685], ["M9", 15.296, 268.685], ["M9", 23.296, 318.685], ["M9", 15.296, 318.685], ["M9", 23.296, 368.685], ["M9", 15.296, 368.685], ["M9", 23.296, 418.685], ["M9", 15.296, 418.685], ["M9", 23.296, 468.685], ["M9", 15.296, 468.685], ["M9", 23.296, 518.685], ["M9", 15.296, 518.685], ["M9", 23.296, 568.685], ["M9", 15.296, 568.685], ["M9", 23.296, 618.685], ["M9", 15.296, 618.685], ["M9", 23.296, 668.685], ["M9", 15.296, 668.685], ["M9", 23.296, 718.685], ["M9", 15.296, 718.685], ["M9", 71.296, 18.685], ["M9", 63.296, 18.685], ["M9", 71.296, 68.685], ["M9", 63.296, 68.685], ["M9", 71.296, 118.685], ["M9", 63.296, 118.685], ["M9", 71.296, 168.685], ["M9", 63.296, 168.685], ["M9", 71.296, 218.685], ["M9", 63.296, 218.685], ["M9", 71.296, 268.685], ["M9", 63.296, 268.685], ["M9", 71.296, 318.685], ["M9", 63.296, 318.685], ["M9", 71.296, 368.685], ["M9", 63.296, 368.685], ["M9", 71.296, 418.685], ["M9", 63.296, 418.685], ["M9", 71.296, 468.685], ["M9", 63.296, 468.685], ["M9", 71.296, 518.685], ["M9", 63.296, 518.685], ["M9", 71.296, 568.685], ["M9", 63.296, 568.685], ["M9", 71.296, 618.685], ["M9", 63.296, 618.685], ["M9", 71.296, 668.685], ["M9", 63.296, 668.685], ["M9", 71.296, 718.685], ["M9", 63.296, 718.685], ["M9", 119.296, 18.685], ["M9", 111.296, 18.685], ["M9", 119.296, 68.685], ["M9", 111.296, 68.685], ["M9", 119.296, 118.685], ["M9", 111.296, 118.685], ["M9", 119.296, 168.685], ["M9", 111.296, 168.685], ["M9", 119.296, 218.685], ["M9", 111.296, 218.685], ["M9", 119.296, 268.685], ["M9", 111.296, 268.685], ["M9", 119.296, 318.685], ["M9", 111.296, 318.685], ["M9", 119.296, 368.685], ["M9", 111.296, 368.685], ["M9", 119.296, 418.685], ["M9", 111.296, 418.685], ["M9", 119.296, 468.685], ["M9", 111.296, 468.685], ["M9", 119.296, 518.685], ["M9", 111.296, 518.685], ["M9", 119.296, 568.685], ["M9", 111.296, 568.685], ["M9", 119.296, 618.685], ["M9", 111.296, 618.685], ["M9", 119.296, 668.685], ["M9", 111.296, 668.685], ["M9", 119.296, 718.685], ["M9", 111.296, 718.685]]
+sources.VSS = [["M9", 43.296, 43.685], ["M9", 35.296, 43.685], ["M9", 43.296, 93.685], ["M9", 35.296, 93.685], ["M9", 43.296, 143.685], ["M9", 35.296, 143.685], ["M9", 43.296, 193.685], ["M9", 35.296, 193.685], ["M9", 43.296, 243.685], ["M9", 35.296, 243.685], ["M9", 43.296, 293.685], ["M9", 35.296, 293.685], ["M9", 43.296, 343.685], ["M9", 35.296, 343.685], ["M9", 43.296, 393.685], ["M9", 35.296, 393.685], ["M9", 43.296, 443.685], ["M9", 35.296, 443.685], ["M9", 43.296, 493.685], ["M9", 35.296, 493.685], ["M9", 43.296, 543.685], ["M9", 35.296, 543.685], ["M9", 43.296, 593.685], ["M9", 35.296, 593.685], ["M9", 43.296, 643.685], ["M9", 35.296, 643.685], ["M9", 43.296, 693.685], ["M9", 35.296, 693.685], ["M9", 99.296, 43.685], ["M9", 91.296, 43.685], ["M9", 99.296, 93.685], ["M9", 91.296, 93.685], ["M9", 99.296, 143.685], ["M9", 91.296, 143.685], ["M9", 99.296, 193.685], ["M9", 91.296, 193.685], ["M9", 99.296, 243.685], ["M9", 91.296, 243.685], ["M9", 99.296, 293.685], ["M9", 91.296, 293.685], ["M9", 99.296, 343.685], ["M9", 91.296, 343.685], ["M9", 99.296, 393.685], ["M9", 91.296, 393.685], ["M9", 99.296, 443.685], ["M9", 91.296, 443.685], ["M9", 99.296, 493.685], ["M9", 91.296, 493.685], ["M9", 99.296, 543.685], ["M9", 91.296, 543.685], ["M9", 99.296, 593.685], ["M9", 91.296, 593.685], ["M9", 99.296, 643.685], ["M9", 91.296, 643.685], ["M9", 99.296, 693.685], ["M9", 91.296, 693.685], ["M9", 147.296, 43.685], ["M9", 139.296, 43.685], ["M9", 147.296, 93.685], ["M9", 139.296, 93.685], ["M9", 147.296, 143.685], ["M9", 139.296, 143.685], ["M9", 147.296, 193.685], ["M9", 139.296, 193.685], ["M9", 147.296, 243.685], ["M9", 139.296, 243.685], ["M9", 147.296, 293.685], ["M9", 139.296, 293.685], ["M9", 147.296, 343.685], ["M9", 139.296, 343.685], ["M9", 147.296, 393.685], ["M9", 139.296, 393.685], ["M9", 147.296, 443.685], ["M9", 139.296, 443.685], ["M9", 147.296, 493.685], ["M9", 139.296, 493.685], ["M9", 147.296, 543.685], ["M9", 139.296, 543.685], ["M9", 147.296, 593.685], ["M9", 139.296, 593.685], ["M9", 147.296, 643.685], ["M9", 139.296, 643.685], ["M9", 147.296, 693.685], ["M9", 139.296, 693.685]]

@@ -1,7 +1,8 @@
 # Coucal-PCL test mode
 
 # Find the test mode synchroniser's output register
-set test_mode_register [get_cells -quiet {u_test_mode_sync.stage2* u_test_mode_sync/stage2*}]
+# Synthesis names the second stage after the wrapper's output, data_out.
+set test_mode_register [get_cells -quiet {u_test_mode_sync.stage2* u_test_mode_sync/stage2* u_test_mode_sync.data_out* u_test_mode_sync/data_out*}]
 if {[llength $test_mode_register] != 1} {
   error "test_mode.sdc: expected one test mode synchroniser output register, found [llength $test_mode_register]"
 }

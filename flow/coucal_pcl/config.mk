@@ -53,6 +53,21 @@ export TOP_BUMPS          ?= $(WORK_HOME)/bumps.txt
 
 # Placement
 export PLACE_DENSITY     = 0.55
+# The placer's congestion estimate counts the tracks over the banks and the
+# trie memories, where no cell can go, so its cell inflation does not help
+# and only slows placement.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_RESIZE_TCL   = $(TOP_FLOW_DIR)/resize.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export TNS_END_PERCENT   = 100
+
+# Clock tree
+export TOP_SDC_FILE          := $(SDC_FILE)
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# Reports
+export SKIP_REPORT_METRICS = 1

@@ -22,6 +22,13 @@ set ::setup(east_pins)  {result_*}
 set ::setup(pin_layers) {M4 M5}
 set ::setup(top_layer)  M7
 
+# Cells
+set ::setup(slvt_limit) 32
+
+# Clock trees
+set ::setup(axi_clock)    s_axi_aclk
+set ::setup(delay_buffer) BUFx4_ASAP7_75t_L
+
 # Scan
 set ::setup(scan_enable) scan_en
 set ::setup(scan_in)     scan_in

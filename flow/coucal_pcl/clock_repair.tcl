@@ -1,0 +1,73 @@
+# Top repair after the clock trees
+
+source $::env(TOP_FLOW_DIR)/setup.tcl
+set block [ord::get_db_block]
+
+# Hang each trie memory on the nearest leaf of its clock's register tree
+foreach entry $::trie_clock_pins {
+  lassign $entry name root_name
+  set iterm [[$block findInst $name] findITerm clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best "NULL"
+  set best_distance 1e18
+  foreach net [$block getNets] {
+    if { ![string match "clknet_leaf_*_${root_name}_regs" [$net getName]] } {
+      continue
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $distance < $best_distance } {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  if { $best == "NULL" } {
+    utl::error FLW 951 "No leaf of the $root_name tree found for $name."
+  }
+  $iterm connect $best
+  utl::info FLW 952 [format "Trie memory %s on %s, %.1f um from its driver." $name [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+# Read the constraints again so that the port budgets count from the trees
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean clock arrival at the standard-cell registers of a clock
+proc mean_latency { clock } {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if { [string match */CLK [get_full_name $pin]] } {
+      set total [expr { $total + [get_property $pin arrival_max_rise] }]
+      incr count
+    }
+  }
+  return [expr { $total / max($count, 1) }]
+}
+
+# Delay the AXI tree at its root until it matches the core tree
+# The two clocks have aligned edges at the pins and pass data directly, and
+# the AXI tree has far fewer sinks, so it comes out shorter.
+set core_latency [mean_latency clk]
+set axi_latency [mean_latency s_axi_aclk]
+utl::info FLW 953 [format "Mean insertion delay: clk %.1f ps, s_axi_aclk %.1f ps." $core_latency $axi_latency]
+set added 0
+while { $axi_latency < $core_latency - 10.0 && $added < 40 } {
+  insert_buffer -buffer_cell $::setup(delay_buffer) -net [get_nets $::setup(axi_clock)] \
+    -buffer_name axi_clock_delay_$added -net_name axi_clock_delay_net_$added
+  estimate_parasitics -placement
+  set axi_latency [mean_latency s_axi_aclk]
+  incr added
+}
+utl::info FLW 954 [format "Added %d delay buffers: clk %.1f ps, s_axi_aclk %.1f ps." $added \
+  $core_latency $axi_latency]
+
+# Repair setup, then hold, at both corners
+repair_timing_helper -setup_margin 10 -hold_margin 10 -max_buffer_percent 40
+
+# Legalise the repair buffers
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,194 @@
+# Top floorplan check
+
+source $::env(FLOW_SETUP)
+set failures 0
+
+proc fail { message } {
+  global failures
+  puts "check: FAIL $message"
+  incr failures
+}
+
+proc um { value } {
+  return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+}
+
+# Placed database
+read_db $::env(FLOW_ODB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# Outline and aspect ratio
+# The plan gives the strip as about 5:1, so 4:1 to 6:1 is accepted.
+set aspect [expr { double([$die dy]) / [$die dx] }]
+puts [format "check: %s, die %.3f x %.3f um, core %.3f x %.3f um, aspect ratio %.2f" \
+  $::env(FLOW_ODB) [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]] $aspect]
+if { $aspect < 4.0 || $aspect > 6.0 } {
+  fail [format "aspect ratio %.2f is outside 4 to 6" $aspect]
+}
+
+# Collect the blocks
+set banks {}
+set tries {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { $master == $::setup(bank_master) } {
+    lappend banks $inst
+  } elseif { $master == $::setup(trie_master) } {
+    lappend tries $inst
+  }
+}
+puts "check: [llength $banks] banks, [llength $tries] trie macros"
+if { [llength $banks] != [llength $::setup(banks)] } {
+  fail "found [llength $banks] banks, not [llength $::setup(banks)]"
+}
+if { [llength $tries] != 8 } {
+  fail "found [llength $tries] trie macros, not 8"
+}
+
+# Banks: flush west, unrotated, and a channel of at most pin_channel above each
+foreach bank $banks {
+  set name [$bank getName]
+  set box [$bank getBBox]
+  if { [$bank getOrient] != "R0" } {
+    fail "bank $name is [$bank getOrient], not R0"
+  }
+  if { [$box xMin] != [$core xMin] } {
+    fail [format "bank %s starts %.3f um east of the core edge" $name [um [expr { [$box xMin] - [$core xMin] }]]]
+  }
+  set above [$core yMax]
+  set neighbour "core edge"
+  foreach other [concat $banks $tries] {
+    set other_box [$other getBBox]
+    if { $other == $bank || [$other_box yMin] < [$box yMax] } {
+      continue
+    }
+    if { [$other_box xMin] >= [$box xMax] || [$other_box xMax] <= [$box xMin] } {
+      continue
+    }
+    if { [$other_box yMin] < $above } {
+      set above [$other_box yMin]
+      set neighbour [$other getName]
+    }
+  }
+  set channel [um [expr { $above - [$box yMax] }]]
+  puts [format "check: bank %s %.3f x %.3f um at (%.3f %.3f), channel %.3f um to %s" $name \
+    [um [$box getDX]] [um [$box getDY]] [um [$box xMin]] [um [$box yMin]] $channel $neighbour]
+  if { $channel > $::setup(pin_channel) + 1e-6 } {
+    fail [format "channel above %s is %.3f um, over %.1f um" $name $channel $::setup(pin_channel)]
+  }
+}
+
+# Trie macros: in each row the western macro of each pair is mirrored
+set rows {}
+foreach inst $tries {
+  lappend rows [[$inst getBBox] yMin]
+}
+foreach row [lsort -unique -integer $rows] {
+  set in_row {}
+  foreach inst $tries {
+    if { [[$inst getBBox] yMin] == $row } {
+      lappend in_row [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  set index 0
+  foreach entry [lsort -integer -index 0 $in_row] {
+    set inst [lindex $entry 1]
+    set wanted [expr { $index % 2 == 0 ? "MY" : "R0" }]
+    puts [format "check: trie %s at (%.3f %.3f) %s" [$inst getName] [um [lindex $entry 0]] [um $row] [$inst getOrient]]
+    if { [$inst getOrient] != $wanted } {
+      fail "trie macro [$inst getName] is [$inst getOrient], not $wanted"
+    }
+    incr index
+  }
+}
+
+# Pins: keys west and results east in the northern third, all others north
+set third [expr { [$die yMax] - [$die dy] / 3.0 }]
+array set placed {west 0 east 0 north 0}
+foreach term [$block getBTerms] {
+  if { [$term getSigType] != "SIGNAL" } {
+    continue
+  }
+  set name [$term getName]
+  set wanted north
+  if { [string match $::setup(west_pins) $name] } {
+    set wanted west
+  } elseif { [string match $::setup(east_pins) $name] } {
+    set wanted east
+  }
+  set edges {}
+  set low 0
+  foreach pin [$term getBPins] {
+    foreach pin_box [$pin getBoxes] {
+      set layer [[$pin_box getTechLayer] getName]
+      if { [lsearch -exact $::setup(pin_layers) $layer] < 0 } {
+        fail "pin $name is on $layer"
+      }
+      if { [$pin_box xMin] == [$die xMin] } { lappend edges west }
+      if { [$pin_box xMax] == [$die xMax] } { lappend edges east }
+      if { [$pin_box yMax] == [$die yMax] } { lappend edges north }
+      if { [$pin_box yMin] == [$die yMin] } { lappend edges south }
+      if { [$pin_box yMin] < $third } { set low 1 }
+    }
+  }
+  set edges [lsort -unique $edges]
+  if { $edges != $wanted } {
+    fail "pin $name is on edge {$edges}, not $wanted"
+  } elseif { $wanted != "north" && $low } {
+    fail "pin $name lies below the northern third"
+  } else {
+    incr placed($wanted)
+  }
+}
+puts [format "check: pins %d west, %d east (above %.3f um), %d north" \
+  $placed(west) $placed(east) [um $third] $placed(north)]
+
+# Routing layers: the flow's setting, and no signal wire above it
+if { $::env(MAX_ROUTING_LAYER) != $::setup(top_layer) } {
+  fail "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), not $::setup(top_layer)"
+}
+set top_level [[[$block getTech] findLayer $::setup(top_layer)] getRoutingLevel]
+set high_nets 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] == "NULL" } {
+    continue
+  }
+  set shapes [[$net getWire] getShapes]
+  foreach shape $shapes {
+    if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level } {
+      incr high_nets
+      break
+    }
+  }
+}
+puts "check: signal routing up to $::env(MAX_ROUTING_LAYER), $high_nets nets above $::setup(top_layer)"
+if { $high_nets > 0 } {
+  fail "$high_nets signal nets are routed above $::setup(top_layer)"
+}
+
+# Threshold voltage share of the standard cells
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] != "CORE" } {
+    continue
+  }
+  incr cells
+  if { [string match *_SL [$master getName]] } {
+    incr slvt
+  }
+}
+set share [expr { 100.0 * $slvt / max(1, $cells) }]
+puts [format "check: %d cells, %d SLVT (%.1f%%, limit %.0f%%)" $cells $slvt $share $::setup(slvt_limit)]
+if { $share > $::setup(slvt_limit) } {
+  fail [format "SLVT share %.1f%% is over %.0f%%" $share $::setup(slvt_limit)]
+}
+
+if { $failures > 0 } {
+  puts "check: $failures failures"
+  exit 1
+}
+puts "check: PASS"
