@@ -47,7 +47,16 @@
     "data": [],
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=bist",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_tap",
+      "+test=reset_min",
+      "+test=tables",
+      "+test=commit_load",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

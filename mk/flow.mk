@@ -36,10 +36,12 @@ $(1)_CONFIG  := $(CURDIR)/flow/$(1)/config.mk
 $(1)_FLOORPLAN_TCL := $$(wildcard $(addprefix $(CURDIR)/flow/$(1)/,setup.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl)) \
 	$(FLOW_LIB)/scan_insert.tcl $(FLOW_LIB)/floorplan.tcl
 $(1)_PLACE_TCL := $$(wildcard $(CURDIR)/flow/$(1)/place.tcl) $(FLOW_LIB)/scan_stitch.tcl
+$(1)_CTS_TCL := $$(wildcard $(CURDIR)/flow/$(1)/clock*.tcl)
 $(1)_ORFS    = $$(call flow_orfs,$(1),$(2))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-gp $(1)-timing $(1)-abstract \
-	$(1)-check $(1)-image $(1)-clean $(1)-orfs
+	$(1)-check $(1)-image $(1)-clean $(1)-orfs $(1)-cts $(1)-grt $(1)-route $(1)-final \
+	$(1)-final-timing
 
 # Flow SDC with its sourced files inlined, since ORFS reads a copy
 $$($(1)_WORK)/flow.sdc: $$($(1)_SDC) $$(wildcard $$(dir $$($(1)_SDC))*.sdc)
@@ -65,10 +67,35 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
 	@echo "flow: $(1) repair and detailed placement"
 	$$($(1)_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_CTS_TCL)
+	@echo "flow: $(1) clock tree and timing repair"
+	$$($(1)_ORFS) do-cts
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
+	@echo "flow: $(1) global route and repair"
+	$$($(1)_ORFS) do-5_1_grt
+	@grep -h "Total" $$($(1)_LOGS)/5_1_grt.log | tail -3
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	@echo "flow: $(1) detailed route, antennas and fill cells"
+	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+	@echo "flow: $(1) final report and parasitics"
+	$$($(1)_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+	@echo "flow: $(1) GDS"
+	$$($(1)_ORFS) do-gds
+
 $(1)-synth: $$($(1)_RESULTS)/1_synth.odb
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-gp: $$($(1)_RESULTS)/3_3_place_gp.odb
 $(1)-place: $$($(1)_RESULTS)/3_place.odb
+$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+$(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb
+$(1)-route: $$($(1)_RESULTS)/5_route.odb
+$(1)-final: $$($(1)_RESULTS)/6_final.gds
 
 # Slow-corner setup at placement
 $(1)-timing: $$($(1)_RESULTS)/3_place.odb
@@ -76,14 +103,27 @@ $(1)-timing: $$($(1)_RESULTS)/3_place.odb
 	FLOW_ODB=$$($(1)_RESULTS)/3_place.odb FLOW_REPORT=$$($(1)_REPORTS)/place_timing.rpt \
 		$$(call flow_openroad,$(1),$(2),$(FLOW_LIB)/report_timing.tcl)
 
-# LEF and Liberty for the level above, one session a corner
+# Routed timing, one session a corner
+$(1)-final-timing: $$($(1)_RESULTS)/6_final.odb
+	for corner in slow typical fast; do \
+		FLOW_ODB=$$< FLOW_SDC=$$($(1)_WORK)/flow.sdc FLOW_SPEF=$$($(1)_RESULTS)/6_final.spef \
+		FLOW_REPORT=$$($(1)_REPORTS)/final_timing_$$$$corner.rpt \
+		$$(call flow_openroad,$(1),$(2),$(FLOW_LIB)/report_routed.tcl) CORNERS=$$$$corner \
+		RUN_LOG_NAME_STEM=report_routed_$$$$corner || exit 1; \
+	done
+
+# LEF and Liberty for the level above, one session a corner, since with several
+# corners loaded every view gets the slow clock-to-output
 $(1)-abstract: $$($(1)_RESULTS)/$$($(1)_VIEW_STAGE).odb
 	@echo "flow: $(1) abstract views of $$($(1)_VIEW_STAGE) into $$($(1)_VIEWS)"
 	@mkdir -p $$($(1)_VIEWS)
-	FLOW_ODB=$$($(1)_RESULTS)/$$($(1)_VIEW_STAGE).odb FLOW_VIEWS=$$($(1)_VIEWS) FLOW_VIEW_SDC=$$($(1)_VIEW_SDC) FLOW_VIEW_CORNER=slow \
-		$$(call flow_openroad,$(1),$(2),$(FLOW_LIB)/abstract.tcl) CORNERS=slow
-	FLOW_ODB=$$($(1)_RESULTS)/$$($(1)_VIEW_STAGE).odb FLOW_VIEWS=$$($(1)_VIEWS) FLOW_VIEW_SDC=$$($(1)_VIEW_SDC) FLOW_VIEW_CORNER=fast \
-		$$(call flow_openroad,$(1),$(2),$(FLOW_LIB)/abstract.tcl) CORNERS=fast
+	for corner in slow typical fast; do \
+		FLOW_ODB=$$($(1)_RESULTS)/$$($(1)_VIEW_STAGE).odb FLOW_VIEWS=$$($(1)_VIEWS) \
+		FLOW_VIEW_SDC=$$($(1)_VIEW_SDC) FLOW_VIEW_CORNER=$$$$corner \
+		FLOW_SPEF=$$($(1)_RESULTS)/$$($(1)_VIEW_STAGE).spef \
+		$$(call flow_openroad,$(1),$(2),$(FLOW_LIB)/abstract.tcl) CORNERS=$$$$corner \
+		RUN_LOG_NAME_STEM=abstract_$$$$corner || exit 1; \
+	done
 	@ls -l $$($(1)_VIEWS)
 
 # Floorplan and scan targets on the placed level
@@ -107,19 +147,25 @@ $(1)-clean:
 		$$($(1)_WORK)/objects/asap7/$(1)/$(2) $$($(1)_WORK)/reports/asap7/$(1)/$(2)
 endef
 
-# Probe bank
-PROBE_QUEUE_DEPTH ?= 12
-probe_bank_VARIANT := $(if $(filter 12,$(PROBE_QUEUE_DEPTH)),base,depth$(PROBE_QUEUE_DEPTH))
+# Probe bank. The queue depth follows the RTL package unless PROBE_QUEUE_DEPTH
+# is given, and then it is built in a variant folder of its own.
+ifeq ($(origin PROBE_QUEUE_DEPTH),command line)
+probe_bank_VARIANT := depth$(PROBE_QUEUE_DEPTH)
+probe_bank_ORFS_ARGS = PROBE_QUEUE_DEPTH=$(PROBE_QUEUE_DEPTH)
+else
+probe_bank_VARIANT := base
+endif
 probe_bank_SDC ?= $(CURDIR)/constraints/probe_bank/flow.sdc
+probe_bank_VIEW_STAGE ?= 6_final
 probe_bank_SOURCES := $(wildcard $(CURDIR)/rtl/coucal_pkg.sv $(CURDIR)/rtl/probe_bank.sv \
 	$(CURDIR)/rtl/probe_queue.sv $(CURDIR)/rtl/key_hash.sv $(CURDIR)/rtl/bucket_match.sv \
 	$(CURDIR)/rtl/bank_config.sv $(CURDIR)/rtl/mbist_engine.sv $(CURDIR)/rtl/sram_256x*.sv \
 	$(CURDIR)/rtl/clock_gate.sv $(CURDIR)/rtl/sync_cell.sv)
-probe_bank_ORFS_ARGS = PROBE_QUEUE_DEPTH=$(PROBE_QUEUE_DEPTH)
 
 $(eval $(call flow_level,probe_bank,$(probe_bank_VARIANT),$(probe_bank_SOURCES)))
 
-.PHONY: bank-synth bank-floorplan bank-place bank-timing bank-abstract bank-check bank-image ci-flow
+.PHONY: bank-synth bank-floorplan bank-place bank-timing bank-abstract bank-check bank-image ci-flow \
+	bank-cts bank-route bank-final bank-signoff
 
 bank-synth: probe_bank-synth
 bank-floorplan: probe_bank-floorplan
@@ -128,6 +174,15 @@ bank-timing: probe_bank-timing
 bank-abstract: probe_bank-abstract
 bank-check: probe_bank-check
 bank-image: probe_bank-image
+bank-cts: probe_bank-cts
+bank-route: probe_bank-route
+bank-final: probe_bank-final
+
+# Whole sign-off of the routed bank, which the top's levels check reads
+BANK_SIGNOFF_CORES ?= 4
+bank-signoff: probe_bank-final
+	@echo "flow: probe_bank sign-off into build/signoff/probe_bank"
+	signoff run signoff/probe_bank.toml -j $(BANK_SIGNOFF_CORES) --out build/signoff/probe_bank
 
 # CI: synthesis through global placement, then the flow's own checks
 ci-flow: probe_bank-gp

@@ -36,9 +36,9 @@ proc utilization { block } {
   return [expr { 100.0 * $cells / ([$core dx] * double([$core dy])) }]
 }
 
-# Utilization as sized, on the floorplan database. The core is a whole number
-# of rows and the floorplan's own sizing repair adds a little area, so 0.5
-# points either way are allowed.
+# Utilization as sized, on the floorplan database. The die width moves in
+# steps of 0.432 um (about 0.2 points) and the floorplan's own sizing repair
+# changes a little area, so 0.5 points either way are allowed.
 set tolerance 0.5
 set target [expr { 100.0 * $::setup(utilization) }]
 set floorplan_db [odb::dbDatabase_create]
@@ -61,9 +61,15 @@ set core [$block getCoreArea]
 puts [format "check: %s, die %.3f x %.3f um, core %.3f x %.3f um, placed utilization %.2f%%" \
   $::env(FLOW_ODB) [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]] [utilization $block]]
 
-# Outline width from the strip
-if { abs([um [$die dx]] - $::setup(die_width)) > 0.432 } {
-  fail "die width [um [$die dx]] um is not the strip's $::setup(die_width) um"
+# Outline width within the strip, on the 0.432 um grid
+set die_width [um [$die dx]]
+set min_width [expr { $::setup(strip_width) - 2 * $::setup(side_channel) }]
+if { $die_width < $min_width - 1e-6 || $die_width > $::setup(strip_width) + 1e-6 } {
+  fail [format "die width %.3f um is outside %.3f to %.3f um, so the strip's side channels are wrong" \
+    $die_width $min_width $::setup(strip_width)]
+}
+if { abs($die_width / 0.432 - round($die_width / 0.432)) > 1e-6 } {
+  fail [format "die width %.3f um is not a multiple of 0.432 um" $die_width]
 }
 
 # Macros: flush with the core, pin edge facing the core's inside, and no

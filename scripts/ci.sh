@@ -42,10 +42,11 @@ bench_checks &
 bench_job=$!
 
 # Place the bank and judge it, then the top's netlist
+# The top reads views of the placed bank here, since routing the bank takes over an hour.
 step bank-flow make --no-print-directory ci-flow
 step bank-early make --no-print-directory signoff-early-bank
 step bank-floorplan make --no-print-directory bank-check
-step top-early make --no-print-directory signoff-early-top
+step top-early make --no-print-directory signoff-early-top probe_bank_VIEW_STAGE=3_place
 
 wait $function_job $bench_job
 

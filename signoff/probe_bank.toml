@@ -3,7 +3,7 @@
 include = "signoff/probe_bank.limits.toml"
 design = "designs/probe_bank.json"
 
-# ORFS results of the base variant (queue depth 12)
+# ORFS results of the base variant, whose queue depth is the RTL default
 [files]
 synth = "build/probe_bank/results/asap7/probe_bank/base/1_2_yosys.v"
 odb = "build/probe_bank/results/asap7/probe_bank/base/6_final.odb"
@@ -31,6 +31,10 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# Trie memory of the top, whose bench tests the bank where it stands
+[[macro]]
+name = "fakeram7_2048x39"
 
 # Channel ports: a quarter of the period on each side of the top's channel register
 [[timing.port]]

@@ -9,13 +9,14 @@ export BANK_FLOW_DIR
 export PROJECT_ROOT ?= $(abspath $(BANK_FLOW_DIR)/../..)
 
 # Sources
-PROBE_QUEUE_DEPTH ?= 12
 BANK_RTL_FILES ?= $(addprefix $(PROJECT_ROOT)/rtl/, \
   coucal_pkg.sv probe_bank.sv probe_queue.sv key_hash.sv bucket_match.sv \
   bank_config.sv mbist_engine.sv sram_256x128.sv sram_256x64.sv \
   clock_gate.sv sync_cell.sv)
 export VERILOG_FILES   = $(BANK_RTL_FILES)
+ifeq ($(origin PROBE_QUEUE_DEPTH),command line)
 export VERILOG_DEFINES = -DCOUCAL_PROBE_QUEUE_DEPTH=$(PROBE_QUEUE_DEPTH)
+endif
 export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/probe_bank/flow.sdc
 
 # Memories
@@ -50,3 +51,20 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW_DIR)/place.tcl
 export MIN_ROUTING_LAYER             = M2
 export MAX_ROUTING_LAYER             = M6
 export TNS_END_PERCENT               = 100
+
+# Corners for repair and views
+export CORNERS           = slow fast
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree. ORFS clears SDC_FILE before this stage, so the path that the
+# repair after the tree reads again goes under a name of its own.
+export BANK_SDC_FILE          := $(SDC_FILE)
+export PRE_CTS_TCL            = $(BANK_FLOW_DIR)/clock.tcl
+export POST_CTS_TCL           = $(BANK_FLOW_DIR)/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# Repair margins in ps. The hold margin covers the 4 to 6 ps by which a
+# block's hold reads worse in flat timing at the top than alone.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 6

@@ -1,10 +1,12 @@
 # Probe bank settings
 
-# Outline
-set ::setup(die_width)   150.0
-set ::setup(utilization) 0.54
-set ::setup(margin_x)    0.864
-set ::setup(margin_y)    2.16
+# Outline. The bank stands in a strip of the top 155 um wide, with a channel
+# of at most 12 um on either side.
+set ::setup(strip_width)  155.0
+set ::setup(side_channel) 12.0
+set ::setup(utilization)  0.54
+set ::setup(margin_x)     0.864
+set ::setup(margin_y)     2.16
 
 # Macros
 set ::setup(rule_master)  fakeram_256x128
