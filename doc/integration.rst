@@ -78,6 +78,8 @@ each stage, is written by the flow with the hand-off views.
 Views
 -----
 
-``make handoff`` writes the GDS, LEF, Liberty (slow and fast), netlist, SPEF
-and SDC of both levels under ``build/handoff``. The figures that rest on the
-memories' typical-only timing views are estimates.
+``make bank-abstract`` writes the bank's LEF and its slow, typical and fast
+Liberty, each corner in a session of its own, from the routed database. The
+GDS, netlist and SPEF of the bank are the flow's final results under
+``build/probe_bank``. The top is not routed yet, so its views do not exist.
+Timing figures that rest on the memories' typical-only views are estimates.

@@ -326,16 +326,20 @@ channel.
     | srcL3 |ch| srcL4 | filter, dispatch | dstL3 |ch| dstL4 |
     +------------------------------------------------------+  ~345
     | channel: bank 0 probe and response stages             |
-    | u_bank0                                              |
+    | u_bank0                                        | top |
     | channel, u_bank1, channel, u_bank2, channel, u_bank3  |
-    +------------------------------------------------------+  ~775
+    +------------------------------------------------------+  ~737
 
-Each bank is as wide as the strip. Its height comes from 54% utilization of
-its cells and its four memories (4,213 um2), about 94 um for the planned 20,000
-cells. Four banks with their 12 um channels take about 425 um, so the strip is
-about 775 by 155 um, or 5:1. The floorplan scripts compute these sizes from the
-synthesised netlist and the memory views, so the figures in the README come
-from the run.
+A bank's four memories stand upright, flush with its south edge, each pin edge
+facing the logic of its way, since the router finds no pin access on a memory
+turned on its side. That fixes the bank's core height at the rule memory's 84
+um plus a row. Its width then follows from 54% utilization of its cells and its
+memories (4,213 um2). The bank has about half the planned cells, so it comes
+out at 136.5 by 88.6 um and stands flush with the west edge of the strip. The
+area east of it is top placement area. Four banks with their 12 um channels
+take about 400 um, so the strip is about 737 by 158 um, or 4.67:1 against the
+plan's 5:1. The floorplan scripts compute these sizes from the synthesised
+netlist and the memory views.
 
 Key pins enter on the west edge and results leave on the east edge, both in
 the northern third, next to the dispatcher and the tracker. AXI, TAP, scan,

@@ -1,0 +1,61 @@
+Runs
+====
+
+Slacks are at the slow corner (SS, 0.63 V, 100 C) unless marked, in ps. Hold
+is the worst over the fast, typical and slow corners. Figures marked est. rest
+on the memories' typical-only views, derated by 10%. The commit is the one whose
+files made the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - Bank, depth 12, strip width
+     - ``probe_bank``
+     - placement
+     - +98.6 (est.)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 1,780
+     - bank-first-synthesis, bank-sizing
+   * - Bank, depth 14, 54% core
+     - ``probe_bank``
+     - GDS, whole sign-off
+     - +44.7 (est.)
+     - 0
+     - +1.3 (fast)
+     - 0
+     - 0
+     - 2,278
+     - bank-routed
+   * - Top, first placement
+     - ``coucal_pcl``
+     - placement
+     - -247.3 (est.)
+     - -10,151
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - top-first-placement
+   * - Top, reply register and kept channel copies
+     - ``coucal_pcl``
+     - placement
+     - -7.0 (est.)
+     - -7.1
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - top-placement
