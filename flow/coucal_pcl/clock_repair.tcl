@@ -9,34 +9,151 @@ read_sdc $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean clock arrival at the standard-cell registers of a clock
-proc mean_latency { clock } {
-  set total 0.0
-  set count 0
+# Clock arrival and location of every standard-cell register of a clock
+proc register_arrivals { clock } {
+  set result {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if { [string match */CLK [get_full_name $pin]] } {
-      set total [expr { $total + [get_property $pin arrival_max_rise] }]
-      incr count
+    if { ![string match */CLK [get_full_name $pin]] } {
+      continue
     }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    lappend result [list [get_property $pin arrival_max_rise] $x $y [[$iterm getInst] getName]]
   }
-  return [expr { $total / max($count, 1) }]
+  return $result
 }
 
-# Clock each trie memory from a buffer of its own beside its clock pin. The
-# buffer starts on the net above the nearest leaf of the register tree and
-# climbs the tree until the memory is clocked no later than the registers.
-# Hung on a leaf net directly, a memory 200 um from the leaf's driver was
-# clocked up to 450 ps after the registers.
-set master [[ord::get_db] findMaster $::setup(trie_clock_buffer)]
-set target [mean_latency clk]
-foreach entry $::trie_clock_pins {
-  lassign $entry name root_name
+# Mean arrival of those registers, inside a box if one is given, without the
+# instances named in skip
+proc mean_latency { clock { box {} } { skip {} } } {
+  set total 0.0
+  set count 0
+  foreach entry [register_arrivals $clock] {
+    lassign $entry arrival x y name
+    if { $box != {} } {
+      lassign $box x0 y0 x1 y1
+      if { $x < $x0 || $x > $x1 || $y < $y0 || $y > $y1 } {
+        continue
+      }
+    }
+    if { [dict exists $skip $name] } {
+      continue
+    }
+    set total [expr { $total + $arrival }]
+    incr count
+  }
+  if { $count == 0 } {
+    utl::error FLW 955 "No $clock registers found in {$box}."
+  }
+  return [expr { $total / $count }]
+}
+
+# Mean arrival of a list of clock pins
+proc mean_arrival { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+# Insert delay buffers ahead of one clock pin until the pins behind it reach
+# the target, as many at a time as the last buffer's delay says are missing
+proc pad_clock { load_pin pins target prefix } {
+  lassign [[sta::sta_to_db_pin [get_pins $load_pin]] getAvgXY] found x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set arrival [mean_arrival $pins]
+  set step 30.0
+  set inserted 0
+  while { $arrival < $target - 10.0 && $inserted < 40 } {
+    set count [expr { max(1, int(($target - $arrival) / $step)) }]
+    for { set index 0 } { $index < $count } { incr index } {
+      insert_buffer -buffer_cell $::setup(delay_buffer) -load_pins [get_pins $load_pin] \
+        -location $location -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
+      incr inserted
+    }
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [mean_arrival $pins]
+    set step [expr { max(1.0, ($arrival - $previous) / $count) }]
+  }
+  return [list $inserted $arrival]
+}
+
+# Repeat the clock from a source net to a macro's clock pin, with a buffer
+# every tap_spacing um along the way and the last one beside the pin
+set ::tap_spacing 60.0
+proc tap_prefix { name } {
+  return "macro_clock_tap_[string map {\\ {} [ _ ] {} . _} $name]"
+}
+
+proc build_tap { name source } {
+  set block [ord::get_db_block]
   set iterm [[$block findInst $name] findITerm clk]
   lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [[[$source getFirstOutput] getInst] getLocation] from_x from_y
+  set rise [expr { $pin_y - $from_y }]
+  set run [expr { $pin_x - $from_x }]
+  set length [expr { abs($rise) + abs($run) }]
+  set stages [expr { max(1, int(ceil($length / [ord::microns_to_dbu $::tap_spacing]))) }]
+  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set prefix [tap_prefix $name]
+  set insts {}
+  set nets {}
+  set net $source
+  for { set stage 1 } { $stage <= $stages } { incr stage } {
+
+    # Go north or south first, then across
+    set walked [expr { $length * $stage / $stages }]
+    if { $walked <= abs($rise) } {
+      set x $from_x
+      set y [expr { $from_y + ($rise < 0 ? -$walked : $walked) }]
+    } else {
+      set x [expr { $from_x + ($run < 0 ? -1 : 1) * ($walked - abs($rise)) }]
+      set y $pin_y
+    }
+    set buffer [odb::dbInst_create $block $master ${prefix}_$stage]
+    $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${prefix}_net_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend insts $buffer
+    lappend nets $net
+  }
+  $iterm disconnect
+  $iterm connect $net
+  return [list $insts $nets]
+}
+
+proc remove_tap { name tap } {
+  lassign $tap insts nets
+  [[[ord::get_db_block] findInst $name] findITerm clk] disconnect
+  foreach inst $insts {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Clock a memory or bank through a tap from the register tree, then pad it
+# with delay buffers to its target. The tap starts at the nearest leaf of the
+# tree or at a net higher up, the first whose driver leaves time for the tap's
+# stages (about 40 ps each). A long wire hung on the tree directly delays the
+# whole tree behind it: in one run, eight macros fed from the root's net
+# moved the registers' mean arrival from 658 to 897 ps.
+proc hang_macro { name root_name target } {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $name] findITerm clk]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+
+  # Find the nearest leaf
   set best "NULL"
   set best_distance 1e18
   foreach net [$block getNets] {
-    if { ![string match "clknet_leaf_*_${root_name}_regs" [$net getName]] } {
+    if { ![regexp "^clknet_leaf_\\d+_${root_name}(_regs)?\$" [$net getName]] } {
       continue
     }
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
@@ -50,39 +167,162 @@ foreach entry $::trie_clock_pins {
     utl::error FLW 951 "No leaf of the $root_name tree found for $name."
   }
 
-  # Place the buffer at the pin and feed it from the leaf's parent net
-  set buffer_name "trie_clock_buffer_[llength $::trie_clock_pins]_[string map {\\ {} [ _ ] {} . _} $name]"
-  set buffer [odb::dbInst_create $block $master $buffer_name]
-  $buffer setLocation [expr { int($pin_x) }] [expr { int($pin_y) }]
-  $buffer setPlacementStatus PLACED
-  set source [[[[$best getFirstOutput] getInst] findITerm A] getNet]
-  [$buffer findITerm A] connect $source
-  set trie_net [odb::dbNet_create $block "${buffer_name}_net"]
-  $trie_net setSigType CLOCK
-  [$buffer findITerm Y] connect $trie_net
-  $iterm connect $trie_net
+  # List the nets from the leaf up to the root, with the arrival that a tap
+  # from each would give
+  set chain {}
+  set net $best
+  while { $net != "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set driver_inst [$driver getInst]
+    lassign [$driver_inst getLocation] x y
+    set stages [expr { max(1, int(ceil((abs($x - $pin_x) + abs($y - $pin_y)) / \
+      [ord::microns_to_dbu $::tap_spacing]))) }]
+    set driver_name "[$driver_inst getName]/[[$driver getMTerm] getName]"
+    lappend chain [list $net [expr { [get_property [get_pins $driver_name] arrival_max_rise] + 40.0 * $stages }]]
+    set input [$driver_inst findITerm A]
+    if { $input == "NULL" } {
+      break
+    }
+    set net [$input getNet]
+  }
+  set index 0
+  while { $index < [llength $chain] - 1 && [lindex $chain $index 1] > $target } {
+    incr index
+  }
 
-  # Climb while the memory is late and the source has a buffer above it
+  # Build the tap, and move it one net up while it is late
   while 1 {
+    set source [lindex $chain $index 0]
+    set tap [build_tap $name $source]
     estimate_parasitics -placement
     set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-    set driver [$source getFirstOutput]
-    if { $arrival <= $target + 10.0 || $driver == "NULL" } {
+    if { $arrival <= $target + 10.0 || $index >= [llength $chain] - 1 } {
       break
     }
-    set input [[$driver getInst] findITerm A]
-    if { $input == "NULL" || [$input getNet] == "NULL" } {
-      break
-    }
-    [$buffer findITerm A] disconnect
-    set source [$input getNet]
-    [$buffer findITerm A] connect $source
+    remove_tap $name $tap
+    incr index
   }
-  utl::info FLW 952 [format "Trie memory %s on %s from %s: clocked at %.1f ps, registers %.1f ps." \
-    $name $buffer_name [$source getName] $arrival $target]
+  lassign [pad_clock $name/clk [get_pins $name/clk] $target "[tap_prefix $name]_delay"] delays arrival
+  utl::info FLW 952 [format "%s from %s through %d tap buffers and %d delay buffers: clocked at %.1f ps, target %.1f ps." \
+    $name [$source getName] [llength [lindex $tap 0]] $delays $arrival $target]
+}
+
+# Hang each trie memory at the arrival of the registers around it
+# (within 30 um of its outline)
+set neighbourhood [ord::microns_to_dbu 30.0]
+foreach entry $::macro_clock_pins {
+  lassign $entry name root_name master
+  if { $master != $::setup(trie_master) } {
+    continue
+  }
+  set trie_box [[[ord::get_db_block] findInst $name] getBBox]
+  set box [list [expr { [$trie_box xMin] - $neighbourhood }] [expr { [$trie_box yMin] - $neighbourhood }] \
+    [expr { [$trie_box xMax] + $neighbourhood }] [expr { [$trie_box yMax] + $neighbourhood }]]
+  hang_macro $name $root_name [mean_latency clk $box]
+}
+
+# Hang each bank early by its own clock latency
+# The bank's registers then see the clock with the registers in the channel
+# above it (within 30 um of its top edge), which its port budgets assume. The
+# latency is the slow view's max_clock_tree_path arc on clk.
+set view [lsearch -inline -glob $::env(ADDITIONAL_LIBS) *$::setup(bank_master)_slow.lib]
+set view_file [open $view]
+set view_text [read $view_file]
+close $view_file
+if { ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} \
+  $view_text -> bank_latency] } {
+  utl::error FLW 956 "No max_clock_tree_path arc found in $view."
+}
+set channel_depth 30.0
+foreach entry $::macro_clock_pins {
+  lassign $entry name root_name master
+  if { $master != $::setup(bank_master) } {
+    continue
+  }
+  set bank_box [[[ord::get_db_block] findInst $name] getBBox]
+  set channel_box [list [$bank_box xMin] [$bank_box yMax] [$bank_box xMax] \
+    [expr { [$bank_box yMax] + [ord::microns_to_dbu $channel_depth] }]]
+  set channel_latency [mean_latency clk $channel_box]
+  utl::info FLW 957 [format "Bank %s: channel registers %.1f ps, bank latency %.1f ps." \
+    $name $channel_latency $bank_latency]
+  hang_macro $name $root_name [expr { $channel_latency - $bank_latency }]
 }
 detailed_placement
 global_connect
+estimate_parasitics -placement
+
+# Registers behind a clock gate, found through the buffers of its tree
+proc gated_registers { gate } {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if { [string match {BUF*} [[$inst getMaster] getName]] && $output != "NULL" } {
+        lappend nets [$output getNet]
+      } elseif { [[$inst getMaster] isSequential] && [$inst findITerm CLK] != "NULL" } {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# Delay each clock gate until its registers see the clock with their neighbours
+# (registers within 20 um of the gated ones).
+# The tree builder balances the gated trees coarsely: in a first run the
+# dispatcher's eight gated stores were clocked about 250 ps before the
+# registers around them.
+set gated {}
+set gates {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match ICGx* [[$inst getMaster] getName]] } {
+    set registers [gated_registers $inst]
+    if { [llength $registers] == 0 } {
+      utl::warn FLW 959 "Clock gate [$inst getName] drives no register."
+      continue
+    }
+    lappend gates [list $inst $registers]
+    foreach register $registers {
+      dict set gated [$register getName] 1
+    }
+  }
+}
+set gate_count 0
+set neighbourhood 20.0
+foreach entry $gates {
+  lassign $entry gate registers
+  set gate_name [$gate getName]
+  set xs {}
+  set ys {}
+  set pins {}
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    lappend pins [get_pins "[$register getName]/CLK"]
+  }
+  set margin [ord::microns_to_dbu $neighbourhood]
+  set box [list [expr { [tcl::mathfunc::min {*}$xs] - $margin }] [expr { [tcl::mathfunc::min {*}$ys] - $margin }] \
+    [expr { [tcl::mathfunc::max {*}$xs] + $margin }] [expr { [tcl::mathfunc::max {*}$ys] + $margin }]]
+  set target [mean_latency clk $box $gated]
+  lassign [pad_clock $gate_name/CLK $pins $target gate_clock_delay_[incr gate_count]] inserted arrival
+  utl::info FLW 958 [format "Clock gate %s: %d registers at %.1f ps, neighbours %.1f ps, %d delay buffers." \
+    $gate_name [llength $registers] $arrival $target $inserted]
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Delay the AXI tree at its root until it matches the core tree
@@ -110,14 +350,13 @@ while { $axi_latency < $core_latency - 10.0 && $added < 60 } {
 utl::info FLW 954 [format "Added %d delay buffers: clk %.1f ps, s_axi_aclk %.1f ps." $added \
   $core_latency $axi_latency]
 
-# Repair setup, then hold, at both corners
-# Setup repair is bounded: after the trees, the top's misses are paths into
-# the banks (reset, test mode and scan at the functional clock), which more
-# passes did not move in a first run, and unbounded it ran for over an hour.
-# TOP_SKIP_SETUP_REPAIR=1 leaves it out, to judge routing before timing is met.
-if { ![env_var_equals TOP_SKIP_SETUP_REPAIR 1] } {
-  repair_timing -setup -setup_margin 10 -repair_tns 10 -max_passes 20 -verbose
-}
+# Save the balanced trees ahead of repair
+write_db $::env(RESULTS_DIR)/4_1_balanced.odb
+
+# Repair hold at both corners
+# Setup is repaired after global routing, on the routed wires. Here, bounded
+# to 20 passes, it ran 12 minutes without moving the worst slack, which the
+# tree's skew set.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -verbose
 
 # Legalise the repair buffers
