@@ -11,13 +11,14 @@ partition `probe_bank`, each with four 256-word memories.
 ![Placed top level, north at the top: trie memories in two rows, four banks below](runs/coucal_pcl_place.png)
 
 **Not signed off.** The bank is routed and its whole sign-off is OPEN on one
-slew miss. The top is placed with its scan chains stitched through the banks,
-and its first clock-tree runs, which missed setup at the banks' reset and test
-pins, were stopped before routing. Open items stand in `signoff/pending`.
+slew miss. The top's clock trees are now balanced around the banks and the
+trie memories, and the top is being carried to routing. Open items stand in
+`signoff/pending`.
 
-The RTL is not frozen yet. The top's clock-tree runs call for one more change,
-a reset and test-mode register in each bank's channel, and the freeze will be
-declared here and in runs/ once it is in.
+The RTL is frozen at commit c27b1d3 (runs/rtl-freeze). At 54% utilization the
+bank's die is 136.512 x 88.560 um (core 134.784 x 84.240 um), and the top's
+die is 157.950 x 737.370 um (core 155.358 x 735.210 um). A later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Status
 
@@ -40,9 +41,11 @@ on the memories' typical-only timing views.
 | Bank flat timing | 0 ps in four modes | met in every mode at both corners | `scripts/flat_timing.sh`, 3c87797 |
 | Port register skew, bank | 5% of the period (41.7 ps) | 33.1 ps slow, 19.2 ps fast | `scripts/flat_timing.sh`, 3c87797 |
 | Top setup at placement | no worse than -42 ps | +0.9 ps (est.) | top-scan-and-clock, f611c84 |
-| Top setup after the clock tree | 0 ps | -273 ps at the banks' rst_n, test_mode and scan_in pins; not routed | top-scan-and-clock, 3c87797 |
+| Top setup after the clock tree | 0 ps | -126.2 ps (1,445 endpoints) on placement parasitics, after the clock taps and hold repair (was -354.2 ps); not routed | top-clock-balance, 2921e66 |
+| Top hold after the clock tree | 0 ps | +8.2 ps after 896 hold buffers (was -377.8 ps before repair) | top-clock-balance, 2921e66 |
 | Bank utilization | 54% | 54.0% at the floorplan, 57.7% routed | bank-sizing, bank-grid-and-hold |
 | Outline at 54% | | bank die 136.512 x 88.560 um (core 134.784 x 84.240); top die 157.950 x 737.370 um | bank-sizing, top-scan-and-clock |
+| RTL freeze | declared, with the outline | frozen at c27b1d3 | rtl-freeze |
 | Channels | at most 12 um | 11.86 to 11.99 um above the banks | `make top-check`, 3c87797 |
 | Strip outline | about 5:1 | 4.67:1 | `make top-check`, 3c87797 |
 | Pin sides | key west, result east, northern third; rest north | met at both levels | `make top-check`, 3c87797; `make bank-check` in the CI rehearsal, f294a93 |
@@ -50,7 +53,7 @@ on the memories' typical-only timing views.
 | Scan chains | 16, within eight flops | 16 chains of 1,163 to 1,167 flops shift through the top's placed netlist with the bank's routed one (18,624 flops, 70 lockup latches at the top, 16 in each bank) | `scripts/scan_shift.sh`, `make top-check`, 3c87797 |
 | Static drop at 1.25 times the stated load | 0.75% bank, 2.25% top, 3% in all | bank 0.41% VDD, 0.52% VSS; top not routed | `scripts/ir_load.sh`, 3c87797 |
 | Static drop on the workload (sign-off) | 0.6% bank | bank 0.41% | bank-grid-and-hold, 3738c3c |
-| DRC, LVS, routing | clean | bank clean; top not routed | bank-grid-and-hold |
+| DRC, LVS, routing | clean | bank clean; top global routing overflowed by 136,804 over the banks and was stopped | bank-grid-and-hold; top-global-route, 2921e66 |
 | Sign-off | SIGNOFF PASS at both levels | bank OPEN (electrical); top not run whole | bank-grid-and-hold |
 
 The specification's clock-path slew limit is not set in the constraints
