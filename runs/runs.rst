@@ -89,3 +89,23 @@ files made the run.
      - not routed
      - not recorded
      - top-scan-and-clock
+   * - Top, banks and memories on clock taps, hold repaired
+     - ``coucal_pcl``
+     - clock tree and hold repair
+     - -126.2 (est.)
+     - -86,912
+     - +8.2 (slow, placement parasitics)
+     - not routed
+     - not routed
+     - not recorded
+     - top-clock-balance
+   * - Top, first global route
+     - ``coucal_pcl``
+     - global route, stopped
+     - not timed
+     - not timed
+     - not timed
+     - 136,804 (scratch run, congestion allowed)
+     - not routed
+     - not recorded
+     - top-global-route

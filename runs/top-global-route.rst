@@ -50,12 +50,30 @@ showed why. The channel under ``u_bank0``, 12 um tall, held 3,984 cells,
 1,331 more. The placer had spread the dispatcher south of ``u_bank0``, so its
 gated clocks and enables crossed the bank, where only M7 is open.
 
-Fix
----
+A fence that failed
+-------------------
 
-``flow/coucal_pcl/macros.tcl`` now puts every named cell of the top, except
-the channel stages of ``u_pipe``, in an inclusive region north of
-``u_bank0`` (4,967 cells). Unnamed logic and the buffers that repair adds stay
-free. This keeps the dispatcher at the south end of the centre column, where
-the plan puts it, and leaves only the probe, response and table buses and the
-scan chains to cross the banks, on M7.
+A first fix put every named cell of the top, except the channel stages of
+``u_pipe``, in an inclusive region north of ``u_bank0`` (4,967 cells, created
+in ``flow/coucal_pcl/macros.tcl``), and left unnamed logic and repair buffers
+free. Global placement did not converge with it. It stopped at an overflow of
+0.193 and went back to its best iteration, where the placer normally ends
+near 0.1, and detailed placement then failed on a fenced register:
+
+.. code-block:: text
+
+   [WARNING GPL-0999] Revert to iter:  376 overflow: 0.193 HPWL: 1941096714
+   [ERROR DPL-0017] cannot place instance u_key.lookup_key\[40\]$_DFFE_PP_.
+
+The fence was taken out of the flow again, so the committed flow places the
+top as before and still overflows at global routing.
+
+Next
+----
+
+- A trial with partial placement blockages (20% density) over the channels
+  below ``u_bank0`` and the column east of the banks, in place of the fence,
+  was started in a scratch folder (see below for what it reached).
+- The gated clocks and enables of the key store are the first nets to keep
+  off the banks. Each store entry, its clock gate and its gated tree belong
+  together in the centre column.

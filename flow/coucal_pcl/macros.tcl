@@ -132,28 +132,6 @@ foreach inst $blocks {
   }
 }
 
-# Fence the top's named cells north of the first bank
-# Only the channel stages (u_pipe) belong beside the banks. Left free, the
-# placer spread the dispatcher into the channel under u_bank0 and the column
-# east of the banks, and its key store's enables and gated clocks then crossed
-# u_bank0, where only M7 is open: global routing overflowed by 136,804 there
-# and over the other banks. Unnamed logic stays free and follows its registers.
-set first_bank [$block findInst [lindex $::setup(banks) 0]]
-set fence_bottom [[$first_bank getBBox] yMax]
-set region [odb::dbRegion_create $block top_logic]
-odb::dbBox_create $region [$core xMin] $fence_bottom [$core xMax] [$core yMax]
-set group [odb::dbGroup_create $region top_logic]
-set fenced 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [[$inst getMaster] isBlock] || [string match u_pipe.* $name] || ![string match u_* $name] } {
-    continue
-  }
-  $group addInst $inst
-  incr fenced
-}
-utl::info FLW 937 [format "Fenced %d named cells north of %.3f um." $fenced [ord::dbu_to_microns $fence_bottom]]
-
 # The stage runs rtl_macro_placer next, which checks every block with its
 # halo against the core and stops with MPL-0006 on the banks. Every block is
 # already placed, so the command is stood down for this stage.

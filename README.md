@@ -12,8 +12,9 @@ partition `probe_bank`, each with four 256-word memories.
 
 **Not signed off.** The bank is routed and its whole sign-off is OPEN on one
 slew miss. The top's clock trees are now balanced around the banks and the
-trie memories, and the top is being carried to routing. Open items stand in
-`signoff/pending`.
+trie memories, but its global routing overflows over the banks, where the
+dispatcher's placement sends its gated clocks, so the top has no routed
+database, GDS or whole sign-off yet. Open items stand in `signoff/pending`.
 
 The RTL is frozen at commit c27b1d3 (runs/rtl-freeze). At 54% utilization the
 bank's die is 136.512 x 88.560 um (core 134.784 x 84.240 um), and the top's
