@@ -56,9 +56,9 @@ A fence that failed
 A first fix put every named cell of the top, except the channel stages of
 ``u_pipe``, in an inclusive region north of ``u_bank0`` (4,967 cells, created
 in ``flow/coucal_pcl/macros.tcl``), and left unnamed logic and repair buffers
-free. Global placement did not converge with it. It stopped at an overflow of
-0.193 and went back to its best iteration, where the placer normally ends
-near 0.1, and detailed placement then failed on a fenced register:
+free. Global placement went back to an earlier iteration (GPL-0999, at an
+overflow of 0.193), and detailed placement then failed on a fenced register,
+which it could not bring into the region within its reach:
 
 .. code-block:: text
 
@@ -68,12 +68,58 @@ near 0.1, and detailed placement then failed on a fenced register:
 The fence was taken out of the flow again, so the committed flow places the
 top as before and still overflows at global routing.
 
+Partial blockages
+-----------------
+
+``flow/coucal_pcl/macros.tcl`` now puts partial placement blockages (20%
+density) over the channels below ``u_bank0`` and over the column east of each
+bank, and ``flow/coucal_pcl/resize.tcl`` removes them after global placement,
+because detailed placement cannot legalize cells inside them. A scratch run
+with the same blockages left in failed detailed placement (DPL-0036, over
+1,000 cells not placed). With them removed ahead of detailed placement, the
+trial (8 threads, on the synthesis netlist of 2921e66, blockages 12 um tall
+where the committed script uses the channel height of 11.952 um) gave:
+
+.. list-table:: Placed top, unfenced against partial blockages
+   :header-rows: 1
+
+   * - Figure
+     - No blockages
+     - Partial blockages
+   * - Cells in the channel under ``u_bank0``
+     - 3,984
+     - 572
+   * - Cells in the column east of the banks
+     - 1,331
+     - 23
+   * - Cells in the channels above ``u_bank2`` and ``u_bank3``
+     - 917 and 738
+     - 348 and 176
+   * - Legalized wirelength
+     - 534,962 um
+     - 510,900 um
+   * - Largest move in legalization
+     - not recorded
+     - 88.6 um
+   * - Worst setup after placement repair
+     - +0.9 ps (est.)
+     - +3.4 ps (est.)
+
+Global routing of the trial's placement, without a clock tree and with three
+extra iterations a round, still overflowed: 188,295 in all (148,761 on M3,
+39,532 on M5), again over the banks (by gcell count, most over ``u_bank0``
+and ``u_bank1``). That figure is not comparable with the 136,804 above, which
+was routed after the clock tree, when the 5,000-sink clock nets are buffered.
+The nets at the top of the list are long placement buffer nets
+(``net15233``, ``net15298``). Why they are routed across the banks on M3 and
+M5, which are not open there, rather than on M7, which is 2.6% used, was not
+found. The next step reads one of them in the guides.
+
 Next
 ----
 
-- A trial with partial placement blockages (20% density) over the channels
-  below ``u_bank0`` and the column east of the banks, in place of the fence,
-  was started in a scratch folder (see below for what it reached).
+- Route one of the nets that crosses a bank and read its guide, to find why
+  it does not rise to M7 over the bank.
 - The gated clocks and enables of the key store are the first nets to keep
   off the banks. Each store entry, its clock gate and its gated tree belong
   together in the centre column.

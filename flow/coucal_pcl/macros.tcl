@@ -132,6 +132,25 @@ foreach inst $blocks {
   }
 }
 
+# Keep the top's logic out of the lower channels and the column east of the banks
+# Left free, the placer spread the dispatcher into the channel under u_bank0
+# (3,984 cells) and the east column (1,331), and its gated clocks and enables
+# crossed u_bank0, where only M7 is open: global routing overflowed by 136,804.
+# Partial blockages leave room for the channel stages. They guide global
+# placement only and are removed ahead of detailed placement (resize.tcl),
+# which cannot legalize cells inside them.
+set first_bank_bottom [[[$block findInst [lindex $::setup(banks) 0]] getBBox] yMin]
+foreach bank $::setup(banks) {
+  set box [[$block findInst $bank] getBBox]
+  if { [$box yMax] < $first_bank_bottom } {
+    set blockage [odb::dbBlockage_create $block [$core xMin] [$box yMax] [$core xMax] \
+      [expr { [$box yMax] + [ord::microns_to_dbu $bank_channel] }]]
+    $blockage setMaxDensity $::setup(channel_density)
+  }
+  set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] [$core xMax] [$box yMax]]
+  $blockage setMaxDensity $::setup(channel_density)
+}
+
 # The stage runs rtl_macro_placer next, which checks every block with its
 # halo against the core and stops with MPL-0006 on the banks. Every block is
 # already placed, so the command is stood down for this stage.

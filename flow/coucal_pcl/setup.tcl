@@ -11,6 +11,9 @@ set ::setup(banks)       {u_bank0 u_bank1 u_bank2 u_bank3}
 set ::setup(pin_channel)   12.0
 set ::setup(centre_column) 50.0
 set ::setup(bank_channel)  11.952
+# Cell density that the placer may reach in the channels below u_bank0 and
+# beside the banks, in percent
+set ::setup(channel_density) 20.0
 # The west margin is a multiple of 0.432 um, so that a bank flush with the
 # core edge has its pins on the M5 tracks.
 set ::setup(margin_x)      1.296
