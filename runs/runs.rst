@@ -109,3 +109,13 @@ files made the run.
      - not routed
      - not recorded
      - top-global-route
+   * - Top, partial blockages over the lower channels (scratch trial)
+     - ``coucal_pcl``
+     - placement, then global route without a clock tree
+     - +3.4 (est.)
+     - 0
+     - not timed
+     - 188,295 (congestion allowed, no clock tree)
+     - not routed
+     - not recorded
+     - top-global-route
