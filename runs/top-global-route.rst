@@ -105,6 +105,10 @@ where the committed script uses the channel height of 11.952 um) gave:
      - +0.9 ps (est.)
      - +3.4 ps (est.)
 
+``make top-place FLOW_CORES=8`` with the committed scripts (4dcc299) then
+gave the same placement: legalized wirelength 510,899.5 um, largest move
+88.6 um, worst setup +3.4 ps.
+
 Global routing of the trial's placement, without a clock tree and with three
 extra iterations a round, still overflowed: 188,295 in all (148,761 on M3,
 39,532 on M5), again over the banks (by gcell count, most over ``u_bank0``
