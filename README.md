@@ -41,7 +41,7 @@ on the memories' typical-only timing views.
 | Bank hold, slow / fast | 0 ps | +25.7 / +6.5 ps (est.) | bank-grid-and-hold, 3738c3c |
 | Bank flat timing | 0 ps in four modes | met in every mode at both corners | `scripts/flat_timing.sh`, 3c87797 |
 | Port register skew, bank | 5% of the period (41.7 ps) | 33.1 ps slow, 19.2 ps fast | `scripts/flat_timing.sh`, 3c87797 |
-| Top setup at placement | no worse than -42 ps | +0.9 ps (est.) | top-scan-and-clock, f611c84 |
+| Top setup at placement | no worse than -42 ps | +3.4 ps (est.), with the channel blockages (was +0.9 ps at f611c84) | top-global-route, 4dcc299 |
 | Top setup after the clock tree | 0 ps | -126.2 ps (1,445 endpoints) on placement parasitics, after the clock taps and hold repair (was -354.2 ps); not routed | top-clock-balance, 2921e66 |
 | Top hold after the clock tree | 0 ps | +8.2 ps after 896 hold buffers (was -377.8 ps before repair) | top-clock-balance, 2921e66 |
 | Bank utilization | 54% | 54.0% at the floorplan, 57.7% routed | bank-sizing, bank-grid-and-hold |
