@@ -15,6 +15,11 @@ $(eval $(call flow_level,coucal_pcl,base,$(coucal_pcl_SOURCES)))
 STAMP_FILES_coucal_pcl-base-cts += $(filter %.lib,$(coucal_pcl_BANK_VIEWS))
 $(STAMP_DIR)/coucal_pcl-base-cts.md5: $(coucal_pcl_BANK_VIEWS)
 $(coucal_pcl_RESULTS)/2_floorplan.odb: $(CURDIR)/flow/coucal_pcl/bumps.tcl
+
+# Routing layer hooks
+STAMP_FILES_coucal_pcl-base-route := $(addprefix $(CURDIR)/flow/coucal_pcl/,global_route.tcl detail_route.tcl)
+$(STAMP_DIR)/coucal_pcl-base-route.md5: $(STAMP_FILES_coucal_pcl-base-route)
+$(coucal_pcl_RESULTS)/5_1_grt.odb: $(STAMP_DIR)/coucal_pcl-base-route.md5
 $(coucal_pcl_RESULTS)/3_place.odb: $(CURDIR)/flow/coucal_pcl/resize.tcl
 
 .PHONY: top-synth top-floorplan top-place top-timing top-image top-cts top-grt top-route top-final \

@@ -119,3 +119,13 @@ files made the run.
      - not routed
      - not recorded
      - top-global-route
+   * - Top, global router's top layer raised to M8 with no capacity (scratch)
+     - ``coucal_pcl``
+     - global route of the 4dcc299 placement, no clock tree
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not routed
+     - not recorded
+     - top-global-route

@@ -119,11 +119,53 @@ The nets at the top of the list are long placement buffer nets
 M5, which are not open there, rather than on M7, which is 2.6% used, was not
 found. The next step reads one of them in the guides.
 
+Cause: the router closes M7 over the banks
+-------------------------------------------
+
+The guides of two crossing nets gave the answer. ``net15139`` (a probe key
+bit for ``u_bank3``, driven from the channel above ``u_bank1``) runs on M5
+from y = 297 to y = 92 um straight over ``u_bank1`` and ``u_bank2``, and
+``net16818`` runs on M3 over ``u_bank2``. The congestion report gives these
+gcells no capacity in the router's two-dimensional grid, and the gcell grid
+stored with the routed database has M7 fully used over every bank before any
+net is counted (capacity 9, usage 9, against 9 and 3 in a channel).
+
+Two scratch sessions ruled out the obvious causes. With every power and
+ground wire deleted, M7 over the banks stayed closed (original M7 resources
+1,665,289 with the grid, 1,872,585 without it, against about 3.19 million
+for the whole die). Deleting the bank's M6 obstruction in memory changed
+nothing either. The cause is a rule of OpenROAD's global router: when a
+block's obstructions reach the layer just below the top routing layer, it
+blocks the top routing layer over the block as well. The bank's abstract
+obstructs M1 to M6 and the top routes to M7, so M7 is closed over all four
+banks, and nothing can cross a bank at all.
+
+The fix raises the global router's top layer to M8 and gives M8 no capacity
+(``flow/coucal_pcl/global_route.tcl``, the flow's pre-global-route step), so
+the rule no longer applies to M7. The detailed router goes back to M7 as its
+top layer (``flow/coucal_pcl/detail_route.tcl``), after it has checked that
+no guide lies above M7. The router still halves M7 over the banks, as a layer
+above a block obstruction. The same placement (4dcc299, no clock tree,
+30 extra iterations, 8 threads) then routed without overflow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M3             1430334        363977           25.45%             0 /  0 /  0
+   M5             1350478        169606           12.56%             0 /  0 /  0
+   M7             1491964        181660           12.18%             0 /  0 /  0
+   M8                   0             0            0.00%             0 /  0 /  0
+   Total          7604587       1085627           14.28%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 701420 um
+
+No guide lies on M8. Global routing took 6 min 45 s. The guard in
+``detail_route.tcl`` passed on that database and stopped with an error once a
+single M8 guide had been added to one net in a scratch session.
+
 Next
 ----
 
-- Route one of the nets that crosses a bank and read its guide, to find why
-  it does not rise to M7 over the bank.
+- Route the top with its clock tree through the committed flow.
 - The gated clocks and enables of the key store are the first nets to keep
   off the banks. Each store entry, its clock gate and its gated tree belong
   together in the centre column.

@@ -70,6 +70,10 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/detail_route.tcl
+
 # Reports
 export SKIP_REPORT_METRICS   = 1
 export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW_DIR)/final.tcl

@@ -1,0 +1,11 @@
+# Top global routing layers
+
+# Raise the router's top layer to M8 and give M8 no capacity.
+# The global router blocks the top routing layer over any block whose
+# obstructions reach the layer below it, so with M7 on top the banks' M1-M6
+# obstructions close M7 over every bank and the probe buses cross them on M3
+# and M5. M8 stays for power, and the detailed route goes back to M7.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M8 1.0
