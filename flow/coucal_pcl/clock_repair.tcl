@@ -210,18 +210,43 @@ proc hang_macro { name root_name target } {
     $name [$source getName] [llength [lindex $tap 0]] $delays $arrival $target]
 }
 
-# Hang each trie memory at the arrival of the registers around it
-# (within 30 um of its outline)
-set neighbourhood [ord::microns_to_dbu 30.0]
+# Mean clock arrival of the registers that feed a memory or take its outputs
+proc memory_latency { clock name } {
+  set cell [get_cells $name]
+  set pins [concat \
+    [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only -flat] \
+    [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat]]
+  set neighbours [dict create]
+  foreach pin $pins {
+    set register [get_cells -quiet -of_objects $pin]
+    if { $register != {} && [get_full_name $register] != $name } {
+      dict set neighbours [[sta::sta_to_db_inst $register] getName] 1
+    }
+  }
+  set total 0.0
+  set count 0
+  foreach entry [register_arrivals $clock] {
+    lassign $entry arrival x y register
+    if { [dict exists $neighbours $register] } {
+      set total [expr { $total + $arrival }]
+      incr count
+    }
+  }
+  if { $count == 0 } {
+    utl::error FLW 960 "No $clock registers found at the pins of $name."
+  }
+  utl::info FLW 961 [format "%s: %d %s registers at its pins, mean clock arrival %.1f ps." \
+    $name $count $clock [expr { $total / $count }]]
+  return [expr { $total / $count }]
+}
+
+# Hang each trie memory at the arrival of the registers that it talks to
 foreach entry $::macro_clock_pins {
   lassign $entry name root_name master
   if { $master != $::setup(trie_master) } {
     continue
   }
-  set trie_box [[[ord::get_db_block] findInst $name] getBBox]
-  set box [list [expr { [$trie_box xMin] - $neighbourhood }] [expr { [$trie_box yMin] - $neighbourhood }] \
-    [expr { [$trie_box xMax] + $neighbourhood }] [expr { [$trie_box yMax] + $neighbourhood }]]
-  hang_macro $name $root_name [mean_latency clk $box]
+  hang_macro $name $root_name [memory_latency clk $name]
 }
 
 # Hang each bank early by its own clock latency
@@ -335,8 +360,10 @@ set added 0
 set step 0.0
 while { $axi_latency < $core_latency - 10.0 && $added < 60 } {
 
-  # Insert as many buffers as the last one's delay says are missing
-  set count [expr { $step > 0.0 ? max(1, int(($core_latency - $axi_latency) / $step)) : 1 }]
+  # Insert half the buffers that the last ones' delay says are missing
+  # A chain's first buffer drives the whole tree and the later ones only the
+  # next buffer, so one step's delay is a poor guess for the rest.
+  set count [expr { $step > 0.0 ? max(1, int(0.5 * ($core_latency - $axi_latency) / $step)) : 1 }]
   for { set index 0 } { $index < $count } { incr index } {
     insert_buffer -buffer_cell $::setup(delay_buffer) -net [get_nets $::setup(axi_clock)] \
       -buffer_name axi_clock_delay_$added -net_name axi_clock_delay_net_$added
