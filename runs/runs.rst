@@ -129,3 +129,13 @@ files made the run.
      - not routed
      - not recorded
      - top-global-route
+   * - Top, clock taps on the blockage placement
+     - ``coucal_pcl``
+     - clock tree, hold repair
+     - -89.2 (est.)
+     - -764 (est.)
+     - +7.4
+     - not routed
+     - not routed
+     - not recorded
+     - top-clock-balance

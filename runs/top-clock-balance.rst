@@ -117,14 +117,59 @@ The worst setup endpoints are now inside the top: the scan input of
 ``u_key.lookup_key[43]``, the dispatcher's issue registers for ``u_bank3`` and
 the tracker's merge registers, at -110 to -126 ps. None is at a bank pin.
 
+On the blockage placement
+-------------------------
+
+The clock step was run again on the placement with partial channel blockages
+(4dcc299). It first stopped (``FLW-0955``): the 30 um box around the north-east
+trie memory held no ``clk`` register, because its address and data registers
+stand in the centre column. Each trie memory is now hung at the mean clock of
+the registers that feed its inputs or take its outputs (154 to 406 of them).
+The second run matched the AXI root badly. Its loop had put in as many delay
+buffers as the last buffer's delay said were missing, and a chain's later
+buffers are slower than its first, so it reached 1,267.5 ps against 678.3 ps
+and left -617 ps of hold on the AXI registers' scan inputs. The loop now fills
+half the gap each time.
+
+.. code-block:: text
+
+   [INFO FLW-0952] u_bank2 from clk_regs through 2 tap buffers and 1 delay buffers: clocked at 482.3 ps, target 461.4 ps.
+   [INFO FLW-0952] u_bank3 from net17503 through 6 tap buffers and 1 delay buffers: clocked at 512.7 ps, target 514.5 ps.
+   [INFO FLW-0953] Mean insertion delay: clk 678.3 ps, s_axi_aclk 107.1 ps.
+   [INFO FLW-0954] Added 23 delay buffers: clk 678.3 ps, s_axi_aclk 680.6 ps.
+   [INFO RSZ-0046] Found 1382 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2155 hold buffers.
+
+The banks are now within 21 ps of their targets (``u_bank0`` 15.6 ps late,
+``u_bank2`` 20.9 ps late), against 69 and 115 ps before, because the register
+tree above the southern banks is later on this placement (channel registers at
+737.9 and 791.0 ps). Read in a scratch session on the written database
+(slow corner, placement parasitics, 4 threads):
+
+.. list-table:: After the tree, taps and hold repair (slow corner)
+   :header-rows: 1
+
+   * - Figure
+     - 2921e66, first placement
+     - 6478013, blockage placement
+   * - Mean register arrival, clk
+     - 692 ps
+     - 678.3 ps
+   * - Worst setup
+     - -126.2 ps
+     - -89.2 ps
+   * - Setup endpoints missed
+     - 1,445 (-86.9 ns)
+     - 80 (-0.76 ns)
+   * - Worst hold after repair
+     - +8.2 ps (896 buffers)
+     - +7.4 ps (2,155 buffers)
+
+The hold buffers more than doubled. That was not studied.
+
 Open
 ----
 
-- The two southern banks are clocked late, ``u_bank2`` by 69 ps and
-  ``u_bank3`` by 115 ps: the tap from the clock port down the strip is the
-  earliest clock there is, and the registers above those banks are clocked
-  at only 641 and 674 ps. Raising the whole register tree by that much, with
-  the taps left where they are, is the next step.
 - The register tree itself still spreads by up to 185 ps between neighbours
   (``u_tracker.slot_rule[3]`` at 791 ps feeding ``u_tracker.best_rule[148]``
   at 606 ps). Its long wires are buffered after the builder has balanced them
