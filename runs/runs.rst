@@ -139,3 +139,13 @@ files made the run.
      - not routed
      - not recorded
      - top-clock-balance
+   * - Top, global route with the clock tree
+     - ``coucal_pcl``
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not routed
+     - not recorded
+     - top-global-route

@@ -162,10 +162,26 @@ No guide lies on M8. Global routing took 6 min 45 s. The guard in
 ``detail_route.tcl`` passed on that database and stopped with an error once a
 single M8 guide had been added to one net in a scratch session.
 
+With the clock tree
+-------------------
+
+``make top-grt FLOW_CORES=8`` at 6478013, after the clock step of that
+commit, routed without overflow after ten extra iterations:
+
+.. code-block:: text
+
+   M3             1430334        372469           26.04%             0 /  0 /  0
+   M5             1350478        177712           13.16%             0 /  0 /  0
+   M7             1491964        187876           12.59%             0 /  0 /  0
+   M8                   0             0            0.00%             0 /  0 /  0
+   Total          7604265       1129835           14.86%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 729850 um
+   [INFO GRT-0303] Global routing runtime = 00:05:46
+
 Next
 ----
 
-- Route the top with its clock tree through the committed flow.
+- Detailed routing of the top.
 - The gated clocks and enables of the key store are the first nets to keep
   off the banks. Each store entry, its clock gate and its gated tree belong
   together in the centre column.

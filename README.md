@@ -11,10 +11,10 @@ partition `probe_bank`, each with four 256-word memories.
 ![Placed top level, north at the top: trie memories in two rows, four banks below](runs/coucal_pcl_place.png)
 
 **Not signed off.** The bank is routed and its whole sign-off is OPEN on one
-slew miss. The top's clock trees are now balanced around the banks and the
-trie memories, but its global routing overflows over the banks, where the
-dispatcher's placement sends its gated clocks, so the top has no routed
-database, GDS or whole sign-off yet. Open items stand in `signoff/pending`.
+slew miss. The top's global routing now has no overflow: the global router
+had closed M7 over the banks, and its top layer is raised to M8 with no
+capacity there (runs/top-global-route). The top's detailed route, GDS and
+whole sign-off follow. Open items stand in `signoff/pending`.
 
 The RTL is frozen at commit c27b1d3 (runs/rtl-freeze). At 54% utilization the
 bank's die is 136.512 x 88.560 um (core 134.784 x 84.240 um), and the top's
@@ -42,8 +42,8 @@ on the memories' typical-only timing views.
 | Bank flat timing | 0 ps in four modes | met in every mode at both corners | `scripts/flat_timing.sh`, 3c87797 |
 | Port register skew, bank | 5% of the period (41.7 ps) | 33.1 ps slow, 19.2 ps fast | `scripts/flat_timing.sh`, 3c87797 |
 | Top setup at placement | no worse than -42 ps | +3.4 ps (est.), with the channel blockages (was +0.9 ps at f611c84) | top-global-route, 4dcc299 |
-| Top setup after the clock tree | 0 ps | -126.2 ps (1,445 endpoints) on placement parasitics, after the clock taps and hold repair (was -354.2 ps); not routed | top-clock-balance, 2921e66 |
-| Top hold after the clock tree | 0 ps | +8.2 ps after 896 hold buffers (was -377.8 ps before repair) | top-clock-balance, 2921e66 |
+| Top setup after the clock tree | 0 ps | -89.2 ps (80 endpoints) on placement parasitics, after the clock taps and hold repair (was -126.2 ps on 1,445 endpoints at 2921e66) | top-clock-balance, 6478013 |
+| Top hold after the clock tree | 0 ps | +7.4 ps after 2,155 hold buffers | top-clock-balance, 6478013 |
 | Bank utilization | 54% | 54.0% at the floorplan, 57.7% routed | bank-sizing, bank-grid-and-hold |
 | Outline at 54% | | bank die 136.512 x 88.560 um (core 134.784 x 84.240); top die 157.950 x 737.370 um | bank-sizing, top-scan-and-clock |
 | RTL freeze | declared, with the outline | frozen at c27b1d3 | rtl-freeze |
@@ -54,7 +54,7 @@ on the memories' typical-only timing views.
 | Scan chains | 16, within eight flops | 16 chains of 1,163 to 1,167 flops shift through the top's placed netlist with the bank's routed one (18,624 flops, 70 lockup latches at the top, 16 in each bank) | `scripts/scan_shift.sh`, `make top-check`, 3c87797 |
 | Static drop at 1.25 times the stated load | 0.75% bank, 2.25% top, 3% in all | bank 0.41% VDD, 0.52% VSS; top not routed | `scripts/ir_load.sh`, 3c87797 |
 | Static drop on the workload (sign-off) | 0.6% bank | bank 0.41% | bank-grid-and-hold, 3738c3c |
-| DRC, LVS, routing | clean | bank clean; top global routing overflowed by 136,804 over the banks and was stopped | bank-grid-and-hold; top-global-route, 2921e66 |
+| DRC, LVS, routing | clean | bank clean; top global routing without overflow (729,850 um), detailed route not yet run | bank-grid-and-hold; top-global-route, 6478013 |
 | Sign-off | SIGNOFF PASS at both levels | bank OPEN (electrical); top not run whole | bank-grid-and-hold |
 
 The specification's clock-path slew limit is not set in the constraints
