@@ -33,7 +33,42 @@ more than 7.2 um. The router did not keep to that:
   read the sign-off SPEF instead.
 
 The ECO script was not kept in the flow, because no run reached a clean
-route, so the slew miss stays in signoff/pending. The two remaining fixes are
-a repair margin before routing in the bank's own flow, which reroutes the
-whole bank and changes its views, or a routed ECO given the hour or more that
-the router needs.
+route, so the slew miss stays in signoff/pending.
+
+A repair margin, scratch trial
+------------------------------
+
+The whole bank was then built again in a scratch folder from the committed
+flow at 63b27e3 with ``SLEW_MARGIN = 20`` and ``CAP_MARGIN = 20`` added to its
+configuration (4 threads). In this version of the flow scripts the margins
+reach only the repairs of ``3_4_place_resized`` and ``5_1_grt``. At global
+route the repair now buffered four nets instead of one, and ``load_slew5906``
+(``BUFx16f``) took 47 of ``net1935``'s 68 loads. ``_02642_`` was not buffered.
+Its routed wire came out at 19.4 fF instead of 22.2 fF, which is routing
+variation, not the margin. Detailed routing converged to no violations in
+83 minutes (5,938, 684, 511, 3, 1, 1, 0).
+
+Read in OpenROAD from the final database and SPEF, one session per corner
+(the sign-off command was not run on this build):
+
+.. list-table:: Committed bank against the margin trial
+   :header-rows: 1
+
+   * - Figure
+     - Committed (3738c3c)
+     - Margins of 20%
+   * - Slew misses, slow / fast
+     - 24 / 24 (worst 341.6 / 352.5 ps)
+     - 0 / 0 (worst 275.0 / 227.4 ps)
+   * - Setup, slow / fast
+     - +21.2 / +250.3 ps
+     - +0.7 / +215.2 ps
+   * - Hold, slow / fast
+     - +29.0 / +8.4 ps
+     - +28.7 / +9.5 ps
+
+The slow setup path is now ``rst_n`` to ``u_config.tuple_masks[81]``, which
+gained a hold buffer at global route and kept 0.7 ps. The margin is not yet in
+the committed flow. It changes the bank's views and so the top from its clock
+tree on, and the near-zero setup slack and the net that passed by chance
+need a look first.

@@ -149,3 +149,13 @@ files made the run.
      - not routed
      - not recorded
      - top-global-route
+   * - Bank, repair margins of 20% (scratch trial)
+     - ``probe_bank``
+     - routed, final report
+     - +0.7
+     - 0
+     - +9.5 (fast)
+     - 0
+     - 0
+     - not recorded
+     - bank-slew-eco
