@@ -178,6 +178,16 @@ commit, routed without overflow after ten extra iterations:
    [INFO GRT-0018] Total wirelength: 729850 um
    [INFO GRT-0303] Global routing runtime = 00:05:46
 
+The flow's repair after global routing then ran for over 80 minutes without
+finishing. Its buffer repair legalized the whole top after each group of new
+buffers (22 placement summaries of 37,706 cells in its log), and after the
+36,000th of some 38,400 nets it slowed to one group in several minutes. It was
+stopped, and the committed flow now skips that repair
+(``SKIP_INCREMENTAL_REPAIR = 1`` in the top's configuration). A run with the
+repair skipped (same database, 8 threads) gave the same route, 0 overflow and
+729,850 um, in 10 min 48 s. Setup therefore stays at the clock step's figure
+(-89.2 ps on 80 endpoints, placement parasitics) and is left to a routed ECO.
+
 Next
 ----
 
