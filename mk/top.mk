@@ -21,6 +21,7 @@ STAMP_FILES_coucal_pcl-base-route := $(addprefix $(CURDIR)/flow/coucal_pcl/,glob
 $(STAMP_DIR)/coucal_pcl-base-route.md5: $(STAMP_FILES_coucal_pcl-base-route)
 $(coucal_pcl_RESULTS)/5_1_grt.odb: $(STAMP_DIR)/coucal_pcl-base-route.md5
 $(coucal_pcl_RESULTS)/3_place.odb: $(CURDIR)/flow/coucal_pcl/resize.tcl
+$(coucal_pcl_RESULTS)/6_final.gds: $(probe_bank_RESULTS)/6_final.gds
 
 .PHONY: top-synth top-floorplan top-place top-timing top-image top-cts top-grt top-route top-final \
 	top-final-timing
