@@ -159,3 +159,13 @@ files made the run.
      - 0
      - not recorded
      - bank-slew-eco
+   * - Top, first detailed route and sign-off without drc
+     - ``coucal_pcl``
+     - routed, GDS, sign-off run (drc left out)
+     - -554.3 (est.)
+     - -46,550 (est.)
+     - -152.9
+     - 0
+     - 4
+     - 5,476 (cells outside the banks)
+     - top-detailed-route

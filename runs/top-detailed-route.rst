@@ -45,3 +45,59 @@ No ECO on the routed database can mend that. The fix is a gap between the rows
 in the floorplan, taken from the four bank channels, which moves every later
 stage of the top.
 
+First sign-off run of the routed top
+------------------------------------
+
+``make top-final`` first failed in the GDS merge, because the bank's GDS was
+not given to it (``LEF Cell 'probe_bank' has no matching GDS/OAS cell``). The
+top's configuration now names it. The sign-off command then ran on the routed
+top at 78304cc with every check but ``drc`` (``--only``, 12 cores,
+22 minutes), since drc is most of a top run. A drc run of its own was started
+beside it.
+
+.. code-block:: text
+
+   SIGNOFF FAIL coucal_pcl (not signed off): 7 passed; failed: gatesim, structure, placement, macros,
+   grid, antenna, power, lvs, corners, parasitics, sdc, constrained, exceptions; open: equiv, rtl,
+   crossings, routing, ir, slack, clocks, electrical, levels, record; not applicable: frozen, rebuilt,
+   faults; not run: drc
+
+Every failed check failed on one item only: a pending row under which nothing
+fails any more. Those thirteen rows are removed. The checks that stay open:
+
+.. list-table:: Routed top, first sign-off run without drc
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause, as far as read
+   * - routing
+     - 4 M4 spacing violations
+     - the trie rows abut (above)
+   * - slack
+     - setup -554.3 ps (slow, 1,068 endpoints), hold -152.9 ps (fast), ``scan_out`` -511.4 ps in shift
+     - no repair after global routing; the worst setup path runs from ``u_bank3/resp_priority[6]`` to its channel register
+   * - electrical
+     - 389 pins over 0.32 ns at the slow corner, worst 0.656 ns
+     - long nets, again for want of that repair
+   * - clocks
+     - port register skew 56.6 ps against 41.7 ps; 3 clock pins over 60 ps at the typical corner (361.4 ps)
+     - not read yet
+   * - ir
+     - VDD 95.7% at ``clkbuf_5_5_0_clk_regs`` (1.836, 391.77 um), VSS 2.36%, against 1.8%
+     - the west end of the channel above ``u_bank0`` is barely joined to the grid; the flow's own final report also gave a VDD drop above 100%
+   * - equiv, rtl
+     - 64 and 68 bank inputs differ
+     - the banks' ``scan_in`` pins, which scan stitching drives after synthesis, and the constant bits of ``probe_tuple``
+   * - crossings
+     - two synchroniser entries match nothing
+     - they named RTL signals; they now name the source registers
+   * - levels
+     - the bank is OPEN
+     - its slew miss (bank-slew-eco)
+
+LVS (metal and vias traced to the cells' pins), the grid's connectivity,
+antennas, gate-level simulation, equivalence apart from the bank inputs,
+structure, the constraints and the bench and mutants all passed. Figures from
+that run: 651,040 um of wire, 180.2 mW, 51,432 timed endpoints.
+

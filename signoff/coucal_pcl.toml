@@ -75,13 +75,13 @@ reason = "tap_trst_n clears the TAP registers directly as IEEE 1149.1 asks, and 
 # TAP levels onto clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["tap_test_mode", "tap_bist_request", "tap_reset"]
+from = ["u_tap.test_mode", "u_tap.bist_request", "u_tap.tap_reset"]
 reason = "static TAP levels, each through its own sync_cell on clk"
 
 # BIST status onto tap_tck
 [[crossing]]
 scheme = "synchroniser"
-from = ["bist_busy", "bist_done", "bist_fail", "bank_bist_fail_all"]
+from = ["u_bist.busy", "u_bist.done", "u_bist.fail", "u_pipe.bist_fail"]
 reason = "BIST levels, each bit through its own sync_cell on tap_tck; the TAP reads the fail bits only once done has been seen for a whole TCK period"
 
 # Scan is stitched after synthesis, with a DLLx1 lockup latch at the end of every chain

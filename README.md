@@ -10,11 +10,13 @@ partition `probe_bank`, each with four 256-word memories.
 
 ![Placed top level, north at the top: trie memories in two rows, four banks below](runs/coucal_pcl_place.png)
 
-**Not signed off.** The bank is routed and its whole sign-off is OPEN on one
-slew miss. The top's global routing now has no overflow: the global router
-had closed M7 over the banks, and its top layer is raised to M8 with no
-capacity there (runs/top-global-route). The top's detailed route, GDS and
-whole sign-off follow. Open items stand in `signoff/pending`.
+**Not signed off.** Both levels are now routed to GDS. The bank's whole
+sign-off is OPEN on one slew miss. The top's first sign-off run on its routed
+database, with drc left out, is open on routing (four M4 spacing violations
+where the trie rows abut), timing (the repair after global routing is
+skipped for now), slew, port register skew, static drop at one corner of the
+grid, the banks' scan inputs in the netlist comparisons, and the bank's own
+verdict (runs/top-detailed-route). Open items stand in `signoff/pending`.
 
 The RTL is frozen at commit c27b1d3 (runs/rtl-freeze). At 54% utilization the
 bank's die is 136.512 x 88.560 um (core 134.784 x 84.240 um), and the top's
@@ -44,6 +46,7 @@ on the memories' typical-only timing views.
 | Top setup at placement | no worse than -42 ps | +3.4 ps (est.), with the channel blockages (was +0.9 ps at f611c84) | top-global-route, 4dcc299 |
 | Top setup after the clock tree | 0 ps | -89.2 ps (80 endpoints) on placement parasitics, after the clock taps and hold repair (was -126.2 ps on 1,445 endpoints at 2921e66) | top-clock-balance, 6478013 |
 | Top hold after the clock tree | 0 ps | +7.4 ps after 2,155 hold buffers | top-clock-balance, 6478013 |
+| Top setup and hold, routed | 0 ps | setup -554.3 ps (slow, 1,068 endpoints), hold -152.9 ps (fast), without the repair after global routing (est.) | sign-off run without drc, top-detailed-route, 78304cc |
 | Bank utilization | 54% | 54.0% at the floorplan, 57.7% routed | bank-sizing, bank-grid-and-hold |
 | Outline at 54% | | bank die 136.512 x 88.560 um (core 134.784 x 84.240); top die 157.950 x 737.370 um | bank-sizing, top-scan-and-clock |
 | RTL freeze | declared, with the outline | frozen at c27b1d3 | rtl-freeze |
@@ -53,9 +56,9 @@ on the memories' typical-only timing views.
 | SLVT share | at most 32% at each level | bank 18.3% synthesised; top 15.3% placed | bank-first-synthesis; `make top-check`, 3c87797 |
 | Scan chains | 16, within eight flops | 16 chains of 1,163 to 1,167 flops shift through the top's placed netlist with the bank's routed one (18,624 flops, 70 lockup latches at the top, 16 in each bank) | `scripts/scan_shift.sh`, `make top-check`, 3c87797 |
 | Static drop at 1.25 times the stated load | 0.75% bank, 2.25% top, 3% in all | bank 0.41% VDD, 0.52% VSS; top not routed | `scripts/ir_load.sh`, 3c87797 |
-| Static drop on the workload (sign-off) | 0.6% bank | bank 0.41% | bank-grid-and-hold, 3738c3c |
-| DRC, LVS, routing | clean | bank clean; top global routing without overflow (729,850 um), detailed route not yet run | bank-grid-and-hold; top-global-route, 6478013 |
-| Sign-off | SIGNOFF PASS at both levels | bank OPEN (electrical); top not run whole | bank-grid-and-hold |
+| Static drop on the workload (sign-off) | 0.6% bank, 1.8% top | bank 0.41%; top VDD 95.7% at one corner of the grid, VSS 2.36% | bank-grid-and-hold, 3738c3c; top-detailed-route, 78304cc |
+| DRC, LVS, routing | clean | bank clean; top global route without overflow, LVS traced clean, 4 M4 spacing violations after detailed routing, DRC not yet finished | bank-grid-and-hold; top-detailed-route, 78304cc |
+| Sign-off | SIGNOFF PASS at both levels | bank OPEN (electrical); top run on its routed database without drc, open on ten checks | bank-grid-and-hold; top-detailed-route, 78304cc |
 
 The specification's clock-path slew limit is not set in the constraints
 (no `set_max_transition -clock_path`), so no clock-slew script is run. The
