@@ -91,7 +91,7 @@ fails any more. Those thirteen rows are removed. The checks that stay open:
      - the banks' ``scan_in`` pins, which scan stitching drives after synthesis, and the constant bits of ``probe_tuple``
    * - crossings
      - two synchroniser entries match nothing
-     - they named RTL signals; they now name the source registers
+     - they named RTL signals; named by their source registers, they pass (a crossings run of its own, 129 s)
    * - levels
      - the bank is OPEN
      - its slew miss (bank-slew-eco)
