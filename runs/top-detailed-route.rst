@@ -101,3 +101,25 @@ antennas, gate-level simulation, equivalence apart from the bank inputs,
 structure, the constraints and the bench and mutants all passed. Figures from
 that run: 651,040 um of wire, 180.2 mW, 51,432 timed endpoints.
 
+The project's own checks on the routed top
+------------------------------------------
+
+Run on the sign-off run's routed netlists and parasitics:
+
+.. code-block:: text
+
+   flat_timing:   level,mode,corner,setup_wns_ps,setup_tns_ps,hold_wns_ps,hold_tns_ps
+   flat_timing:   coucal_pcl,func,SS,-562.311,-59607.246,-139.248,-45478.117
+   flat_timing:   coucal_pcl,func,FF,-211.874,-1085.040,-156.369,-101484.086
+   flat_timing:   coucal_pcl,shift,SS,-449.392,-3551.258,-139.248,-45478.117
+   flat_timing: FAIL: func/SS: 203 port registers of clk are over 41.665 ps from the mean
+   ir_load: coucal_pcl VDD: 119.429% (836.000 mV) at 1.25 times the lookups load of 124.394 mW, limit 2.25%: FAIL
+   ir_load: coucal_pcl VSS: 1.330% (9.310 mV) at 1.25 times the lookups load of 124.394 mW, limit 2.25%: pass
+
+Flat timing agrees with the sign-off run to within 8 ps on setup. Both drop
+analyses put the worst VDD point on the same cell, ``clkbuf_5_5_0_clk_regs``
+at (1.836, 391.77) um, in the first row above ``u_bank0`` at the west edge.
+The VDD grid there was read in a scratch session: M5 straps start at
+y = 391.75 um and M6 straps cross the channel at 396.0 and 401.4 um, so the
+cell's own rail is the part not yet found. The scan shift simulation and BIST
+through the TAP were started on the routed netlists as well (see below).

@@ -42,7 +42,9 @@ on the memories' typical-only timing views.
 | Bank setup, slow / fast | 0 ps | +21.2 / +249.1 ps (est.) | bank-grid-and-hold, 3738c3c |
 | Bank hold, slow / fast | 0 ps | +25.7 / +6.5 ps (est.) | bank-grid-and-hold, 3738c3c |
 | Bank flat timing | 0 ps in four modes | met in every mode at both corners | `scripts/flat_timing.sh`, 3c87797 |
+| Top flat timing, routed | 0 ps in four modes | setup -562.3 ps (func, slow), hold -156.4 ps (fast) | `scripts/flat_timing.sh`, top-detailed-route, 78304cc |
 | Port register skew, bank | 5% of the period (41.7 ps) | 33.1 ps slow, 19.2 ps fast | `scripts/flat_timing.sh`, 3c87797 |
+| Port register skew, top (flat) | 5% of the period (41.7 ps) | 96.2 ps slow, 59.5 ps fast on clk (203 and 126 of 252 port registers over); s_axi_aclk 1.8 ps | `scripts/flat_timing.sh`, top-detailed-route, 78304cc |
 | Top setup at placement | no worse than -42 ps | +3.4 ps (est.), with the channel blockages (was +0.9 ps at f611c84) | top-global-route, 4dcc299 |
 | Top setup after the clock tree | 0 ps | -89.2 ps (80 endpoints) on placement parasitics, after the clock taps and hold repair (was -126.2 ps on 1,445 endpoints at 2921e66) | top-clock-balance, 6478013 |
 | Top hold after the clock tree | 0 ps | +7.4 ps after 2,155 hold buffers | top-clock-balance, 6478013 |
@@ -55,7 +57,7 @@ on the memories' typical-only timing views.
 | Pin sides | key west, result east, northern third; rest north | met at both levels | `make top-check`, 3c87797; `make bank-check` in the CI rehearsal, f294a93 |
 | SLVT share | at most 32% at each level | bank 18.3% synthesised; top 15.3% placed | bank-first-synthesis; `make top-check`, 3c87797 |
 | Scan chains | 16, within eight flops | 16 chains of 1,163 to 1,167 flops shift through the top's placed netlist with the bank's routed one (18,624 flops, 70 lockup latches at the top, 16 in each bank) | `scripts/scan_shift.sh`, `make top-check`, 3c87797 |
-| Static drop at 1.25 times the stated load | 0.75% bank, 2.25% top, 3% in all | bank 0.41% VDD, 0.52% VSS; top not routed | `scripts/ir_load.sh`, 3c87797 |
+| Static drop at 1.25 times the stated load | 0.75% bank, 2.25% top, 3% in all | bank 0.41% VDD, 0.52% VSS; top VSS 1.33%, VDD 836 mV at one cell at the west end of the channel above u_bank0 | `scripts/ir_load.sh`, 3c87797; top-detailed-route, 78304cc |
 | Static drop on the workload (sign-off) | 0.6% bank, 1.8% top | bank 0.41%; top VDD 95.7% at one corner of the grid, VSS 2.36% | bank-grid-and-hold, 3738c3c; top-detailed-route, 78304cc |
 | DRC, LVS, routing | clean | bank clean; top global route without overflow, LVS traced clean, 4 M4 spacing violations after detailed routing, DRC not yet finished | bank-grid-and-hold; top-detailed-route, 78304cc |
 | Sign-off | SIGNOFF PASS at both levels | bank OPEN (electrical); top run on its routed database without drc, open on ten checks | bank-grid-and-hold; top-detailed-route, 78304cc |
