@@ -121,5 +121,9 @@ analyses put the worst VDD point on the same cell, ``clkbuf_5_5_0_clk_regs``
 at (1.836, 391.77) um, in the first row above ``u_bank0`` at the west edge.
 The VDD grid there was read in a scratch session: M5 straps start at
 y = 391.75 um and M6 straps cross the channel at 396.0 and 401.4 um, so the
-cell's own rail is the part not yet found. The scan shift simulation and BIST
-through the TAP were started on the routed netlists as well (see below).
+cell's own rail is the part not yet found.
+
+On the same routed netlists of both levels, the scan shift simulation passed
+(``SCAN PASS``, 16 chains of 1,163 to 1,167 flops) and so did BIST through the
+TAP (``BIST PASS``, ``bist_cycles 20508 (limit 25000)``, no macro failing,
+simulation 873 s).

@@ -33,7 +33,7 @@ on the memories' typical-only timing views.
 |---|---|---|---|
 | Sustained lookups | at least 0.5 a cycle | 0.5 at depth 14; 0.5 at depths 8 and 14 (`make bench-depth`) | sign-off bench and CI, f294a93 |
 | Latency without contention | at most 28 cycles | 26 (eight tuples in one bank, and all 32) | sign-off bench, f294a93 |
-| BIST through the TAP | at most 25,000 cycles | 20,856 (bench, keys in flight first); 20,508 on the netlists (bank routed, top placed) | sign-off bench, f294a93; `scripts/bist_gates.sh`, 3c87797 |
+| BIST through the TAP | at most 25,000 cycles | 20,856 (bench, keys in flight first); 20,508 on the routed netlists of both levels, no macro failing | sign-off bench, f294a93; `scripts/bist_gates.sh`, top-detailed-route, 78304cc |
 | Coverage, top and bank | 90% of lines and branches | top 99.2% and 99.5%; bank 100% and 100% | CI rehearsal, f294a93 |
 | Mutants, top and bank | 85% of 30, 70% of 20 in control | top 100% and 90%; bank 93% and 95% | CI rehearsal, f294a93 |
 | Four-state reset (Icarus) | no unknown control output | none | `scripts/reset_xcheck.sh`, 3c87797 |
@@ -56,7 +56,7 @@ on the memories' typical-only timing views.
 | Strip outline | about 5:1 | 4.67:1 | `make top-check`, 3c87797 |
 | Pin sides | key west, result east, northern third; rest north | met at both levels | `make top-check`, 3c87797; `make bank-check` in the CI rehearsal, f294a93 |
 | SLVT share | at most 32% at each level | bank 18.3% synthesised; top 15.3% placed | bank-first-synthesis; `make top-check`, 3c87797 |
-| Scan chains | 16, within eight flops | 16 chains of 1,163 to 1,167 flops shift through the top's placed netlist with the bank's routed one (18,624 flops, 70 lockup latches at the top, 16 in each bank) | `scripts/scan_shift.sh`, `make top-check`, 3c87797 |
+| Scan chains | 16, within eight flops | 16 chains of 1,163 to 1,167 flops shift through the routed netlists of both levels (18,624 flops, 70 lockup latches at the top, 16 in each bank) | `scripts/scan_shift.sh`, top-detailed-route, 78304cc; `make top-check`, 3c87797 |
 | Static drop at 1.25 times the stated load | 0.75% bank, 2.25% top, 3% in all | bank 0.41% VDD, 0.52% VSS; top VSS 1.33%, VDD 836 mV at one cell at the west end of the channel above u_bank0 | `scripts/ir_load.sh`, 3c87797; top-detailed-route, 78304cc |
 | Static drop on the workload (sign-off) | 0.6% bank, 1.8% top | bank 0.41%; top VDD 95.7% at one corner of the grid, VSS 2.36% | bank-grid-and-hold, 3738c3c; top-detailed-route, 78304cc |
 | DRC, LVS, routing | clean | bank clean; top global route without overflow, LVS traced clean, 4 M4 spacing violations after detailed routing, DRC not yet finished | bank-grid-and-hold; top-detailed-route, 78304cc |
