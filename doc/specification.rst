@@ -378,6 +378,12 @@ to M7, and M8 and M9 carry only power. Bumps sit at a 50 um pitch for each rail
 over the strip, and the top feeds them down M9, M8 and M7 to the banks' M6 pins
 and to its own rails.
 
+Note that OpenROAD's global router closes the top routing layer over any block
+whose obstructions reach the layer below it. With M7 on top, no net could
+cross a bank. The top's global route therefore runs with M8 as its top layer
+at no capacity, and the detailed router stops at M7, so no signal wire lies on
+M8.
+
 Budgets
 -------
 
