@@ -52,8 +52,9 @@ First sign-off run of the routed top
 not given to it (``LEF Cell 'probe_bank' has no matching GDS/OAS cell``). The
 top's configuration now names it. The sign-off command then ran on the routed
 top at 78304cc with every check but ``drc`` (``--only``, 12 cores,
-22 minutes), since drc is most of a top run. A drc run of its own was started
-beside it.
+22 minutes), since drc is most of a top run. A drc run of its own (3 cores)
+was started beside it. It had finished 72 of its 237 windows after 47 minutes
+and was not completed, so the top has no DRC figure yet.
 
 .. code-block:: text
 
