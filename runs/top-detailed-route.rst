@@ -120,9 +120,14 @@ Run on the sign-off run's routed netlists and parasitics:
 Flat timing agrees with the sign-off run to within 8 ps on setup. Both drop
 analyses put the worst VDD point on the same cell, ``clkbuf_5_5_0_clk_regs``
 at (1.836, 391.77) um, in the first row above ``u_bank0`` at the west edge.
-The VDD grid there was read in a scratch session: M5 straps start at
-y = 391.75 um and M6 straps cross the channel at 396.0 and 401.4 um, so the
-cell's own rail is the part not yet found.
+The grid there was read in a scratch session. The cell sits in the first
+row above the bank (``ROW_1447``, y = 391.77 to 392.04 um, flipped), whose VDD
+rail is the one at its bottom edge, y = 391.761 to 391.779 um. The M5 VDD
+straps stop at y = 391.75 um, where the grid is cut around the bank, and no
+via joins that rail to them, while the rail one row up has its via stack at
+every strap. The first row above a bank therefore hangs on a rail with no
+vias. Letting the straps reach that rail, or keeping that row empty, is the
+fix, and the rows above the other banks need the same look.
 
 On the same routed netlists of both levels, the scan shift simulation passed
 (``SCAN PASS``, 16 chains of 1,163 to 1,167 flops) and so did BIST through the
