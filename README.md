@@ -60,7 +60,7 @@ on the memories' typical-only timing views.
 | Static drop at 1.25 times the stated load | 0.75% bank, 2.25% top, 3% in all | bank 0.41% VDD, 0.52% VSS; top VSS 1.33%, VDD 836 mV at one cell at the west end of the channel above u_bank0 | `scripts/ir_load.sh`, 3c87797; top-detailed-route, 78304cc |
 | Static drop on the workload (sign-off) | 0.6% bank, 1.8% top | bank 0.41%; top VDD 95.7% at one corner of the grid, VSS 2.36% | bank-grid-and-hold, 3738c3c; top-detailed-route, 78304cc |
 | DRC, LVS, routing | clean | bank clean; top global route without overflow, LVS traced clean, 4 M4 spacing violations after detailed routing, DRC not yet finished | bank-grid-and-hold; top-detailed-route, 78304cc |
-| Sign-off | SIGNOFF PASS at both levels | bank OPEN (electrical); top run on its routed database without drc, open on ten checks | bank-grid-and-hold; top-detailed-route, 78304cc |
+| Sign-off | SIGNOFF PASS at both levels | bank OPEN (electrical); top run on its routed database without drc, open on nine checks (crossings passed in a run of its own) | bank-grid-and-hold; top-detailed-route, 78304cc |
 
 The specification's clock-path slew limit is not set in the constraints
 (no `set_max_transition -clock_path`), so no clock-slew script is run. The
