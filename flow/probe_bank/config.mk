@@ -69,3 +69,9 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 # that the routed bank lost against the repair's estimate.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 12
+
+# Slew and capacitance margins of repair_design, in percent
+# Without them, two long nets whose wires repair estimated short left 24 input
+# pins over the slew limit after routing.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
