@@ -86,10 +86,15 @@ reason = "BIST levels, each bit through its own sync_cell on tap_tck; the TAP re
 
 # Scan is stitched after synthesis, with a DLLx1 lockup latch at the end of every chain
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by the flow after synthesis"
+reason = "scan flops are swapped in and stitched by the flow after synthesis; a bank's scan_in takes the top's chain, which the synthesised netlist ties low, and the bank reads it only while scan_en is high, as the bank's own equiv shows"
+
+# Constant bank index in the probe tuple
+[[retimed]]
+registers = ["u_pipe.bank_probe_tuple"]
+reason = "bank k takes only tuples t with t mod 4 = k, so the two low bits of its probe tuple register are constant from the first cycle and synthesis replaces them by ties"
 
 [[allow]]
 what = "latch"
@@ -101,5 +106,5 @@ reason = "lockup latches hold shift data across each change of clock tree in a c
 [power]
 workload = "test=workload"
 mode = "func"
-sources.VDD = [["M9", 23.296, 18.685], ["M9", 15.296, 18.685], ["M9", 23.296, 68.685], ["M9", 15.296, 68.685], ["M9", 23.296, 118.685], ["M9", 15.296, 118.685], ["M9", 23.296, 168.685], ["M9", 15.296, 168.685], ["M9", 23.296, 218.685], ["M9", 15.296, 218.685], ["M9", 23.296, 268.685], ["M9", 15.296, 268.685], ["M9", 23.296, 318.685], ["M9", 15.296, 318.685], ["M9", 23.296, 368.685], ["M9", 15.296, 368.685], ["M9", 23.296, 418.685], ["M9", 15.296, 418.685], ["M9", 23.296, 468.685], ["M9", 15.296, 468.685], ["M9", 23.296, 518.685], ["M9", 15.296, 518.685], ["M9", 23.296, 568.685], ["M9", 15.296, 568.685], ["M9", 23.296, 618.685], ["M9", 15.296, 618.685], ["M9", 23.296, 668.685], ["M9", 15.296, 668.685], ["M9", 23.296, 718.685], ["M9", 15.296, 718.685], ["M9", 71.296, 18.685], ["M9", 63.296, 18.685], ["M9", 71.296, 68.685], ["M9", 63.296, 68.685], ["M9", 71.296, 118.685], ["M9", 63.296, 118.685], ["M9", 71.296, 168.685], ["M9", 63.296, 168.685], ["M9", 71.296, 218.685], ["M9", 63.296, 218.685], ["M9", 71.296, 268.685], ["M9", 63.296, 268.685], ["M9", 71.296, 318.685], ["M9", 63.296, 318.685], ["M9", 71.296, 368.685], ["M9", 63.296, 368.685], ["M9", 71.296, 418.685], ["M9", 63.296, 418.685], ["M9", 71.296, 468.685], ["M9", 63.296, 468.685], ["M9", 71.296, 518.685], ["M9", 63.296, 518.685], ["M9", 71.296, 568.685], ["M9", 63.296, 568.685], ["M9", 71.296, 618.685], ["M9", 63.296, 618.685], ["M9", 71.296, 668.685], ["M9", 63.296, 668.685], ["M9", 71.296, 718.685], ["M9", 63.296, 718.685], ["M9", 119.296, 18.685], ["M9", 111.296, 18.685], ["M9", 119.296, 68.685], ["M9", 111.296, 68.685], ["M9", 119.296, 118.685], ["M9", 111.296, 118.685], ["M9", 119.296, 168.685], ["M9", 111.296, 168.685], ["M9", 119.296, 218.685], ["M9", 111.296, 218.685], ["M9", 119.296, 268.685], ["M9", 111.296, 268.685], ["M9", 119.296, 318.685], ["M9", 111.296, 318.685], ["M9", 119.296, 368.685], ["M9", 111.296, 368.685], ["M9", 119.296, 418.685], ["M9", 111.296, 418.685], ["M9", 119.296, 468.685], ["M9", 111.296, 468.685], ["M9", 119.296, 518.685], ["M9", 111.296, 518.685], ["M9", 119.296, 568.685], ["M9", 111.296, 568.685], ["M9", 119.296, 618.685], ["M9", 111.296, 618.685], ["M9", 119.296, 668.685], ["M9", 111.296, 668.685], ["M9", 119.296, 718.685], ["M9", 111.296, 718.685]]
-sources.VSS = [["M9", 43.296, 43.685], ["M9", 35.296, 43.685], ["M9", 43.296, 93.685], ["M9", 35.296, 93.685], ["M9", 43.296, 143.685], ["M9", 35.296, 143.685], ["M9", 43.296, 193.685], ["M9", 35.296, 193.685], ["M9", 43.296, 243.685], ["M9", 35.296, 243.685], ["M9", 43.296, 293.685], ["M9", 35.296, 293.685], ["M9", 43.296, 343.685], ["M9", 35.296, 343.685], ["M9", 43.296, 393.685], ["M9", 35.296, 393.685], ["M9", 43.296, 443.685], ["M9", 35.296, 443.685], ["M9", 43.296, 493.685], ["M9", 35.296, 493.685], ["M9", 43.296, 543.685], ["M9", 35.296, 543.685], ["M9", 43.296, 593.685], ["M9", 35.296, 593.685], ["M9", 43.296, 643.685], ["M9", 35.296, 643.685], ["M9", 43.296, 693.685], ["M9", 35.296, 693.685], ["M9", 99.296, 43.685], ["M9", 91.296, 43.685], ["M9", 99.296, 93.685], ["M9", 91.296, 93.685], ["M9", 99.296, 143.685], ["M9", 91.296, 143.685], ["M9", 99.296, 193.685], ["M9", 91.296, 193.685], ["M9", 99.296, 243.685], ["M9", 91.296, 243.685], ["M9", 99.296, 293.685], ["M9", 91.296, 293.685], ["M9", 99.296, 343.685], ["M9", 91.296, 343.685], ["M9", 99.296, 393.685], ["M9", 91.296, 393.685], ["M9", 99.296, 443.685], ["M9", 91.296, 443.685], ["M9", 99.296, 493.685], ["M9", 91.296, 493.685], ["M9", 99.296, 543.685], ["M9", 91.296, 543.685], ["M9", 99.296, 593.685], ["M9", 91.296, 593.685], ["M9", 99.296, 643.685], ["M9", 91.296, 643.685], ["M9", 99.296, 693.685], ["M9", 91.296, 693.685], ["M9", 147.296, 43.685], ["M9", 139.296, 43.685], ["M9", 147.296, 93.685], ["M9", 139.296, 93.685], ["M9", 147.296, 143.685], ["M9", 139.296, 143.685], ["M9", 147.296, 193.685], ["M9", 139.296, 193.685], ["M9", 147.296, 243.685], ["M9", 139.296, 243.685], ["M9", 147.296, 293.685], ["M9", 139.296, 293.685], ["M9", 147.296, 343.685], ["M9", 139.296, 343.685], ["M9", 147.296, 393.685], ["M9", 139.296, 393.685], ["M9", 147.296, 443.685], ["M9", 139.296, 443.685], ["M9", 147.296, 493.685], ["M9", 139.296, 493.685], ["M9", 147.296, 543.685], ["M9", 139.296, 543.685], ["M9", 147.296, 593.685], ["M9", 139.296, 593.685], ["M9", 147.296, 643.685], ["M9", 139.296, 643.685], ["M9", 147.296, 693.685], ["M9", 139.296, 693.685]]
+sources.VDD = [["M9", 23.296, 19.765], ["M9", 15.296, 19.765], ["M9", 23.296, 69.765], ["M9", 15.296, 69.765], ["M9", 23.296, 119.765], ["M9", 15.296, 119.765], ["M9", 23.296, 169.765], ["M9", 15.296, 169.765], ["M9", 23.296, 219.765], ["M9", 15.296, 219.765], ["M9", 23.296, 269.765], ["M9", 15.296, 269.765], ["M9", 23.296, 319.765], ["M9", 15.296, 319.765], ["M9", 23.296, 369.765], ["M9", 15.296, 369.765], ["M9", 23.296, 419.765], ["M9", 15.296, 419.765], ["M9", 23.296, 469.765], ["M9", 15.296, 469.765], ["M9", 23.296, 519.765], ["M9", 15.296, 519.765], ["M9", 23.296, 569.765], ["M9", 15.296, 569.765], ["M9", 23.296, 619.765], ["M9", 15.296, 619.765], ["M9", 23.296, 669.765], ["M9", 15.296, 669.765], ["M9", 23.296, 719.765], ["M9", 15.296, 719.765], ["M9", 71.296, 19.765], ["M9", 63.296, 19.765], ["M9", 71.296, 69.765], ["M9", 63.296, 69.765], ["M9", 71.296, 119.765], ["M9", 63.296, 119.765], ["M9", 71.296, 169.765], ["M9", 63.296, 169.765], ["M9", 71.296, 219.765], ["M9", 63.296, 219.765], ["M9", 71.296, 269.765], ["M9", 63.296, 269.765], ["M9", 71.296, 319.765], ["M9", 63.296, 319.765], ["M9", 71.296, 369.765], ["M9", 63.296, 369.765], ["M9", 71.296, 419.765], ["M9", 63.296, 419.765], ["M9", 71.296, 469.765], ["M9", 63.296, 469.765], ["M9", 71.296, 519.765], ["M9", 63.296, 519.765], ["M9", 71.296, 569.765], ["M9", 63.296, 569.765], ["M9", 71.296, 619.765], ["M9", 63.296, 619.765], ["M9", 71.296, 669.765], ["M9", 63.296, 669.765], ["M9", 71.296, 719.765], ["M9", 63.296, 719.765], ["M9", 119.296, 19.765], ["M9", 111.296, 19.765], ["M9", 119.296, 69.765], ["M9", 111.296, 69.765], ["M9", 119.296, 119.765], ["M9", 111.296, 119.765], ["M9", 119.296, 169.765], ["M9", 111.296, 169.765], ["M9", 119.296, 219.765], ["M9", 111.296, 219.765], ["M9", 119.296, 269.765], ["M9", 111.296, 269.765], ["M9", 119.296, 319.765], ["M9", 111.296, 319.765], ["M9", 119.296, 369.765], ["M9", 111.296, 369.765], ["M9", 119.296, 419.765], ["M9", 111.296, 419.765], ["M9", 119.296, 469.765], ["M9", 111.296, 469.765], ["M9", 119.296, 519.765], ["M9", 111.296, 519.765], ["M9", 119.296, 569.765], ["M9", 111.296, 569.765], ["M9", 119.296, 619.765], ["M9", 111.296, 619.765], ["M9", 119.296, 669.765], ["M9", 111.296, 669.765], ["M9", 119.296, 719.765], ["M9", 111.296, 719.765]]
+sources.VSS = [["M9", 43.296, 44.765], ["M9", 35.296, 44.765], ["M9", 43.296, 94.765], ["M9", 35.296, 94.765], ["M9", 43.296, 144.765], ["M9", 35.296, 144.765], ["M9", 43.296, 194.765], ["M9", 35.296, 194.765], ["M9", 43.296, 244.765], ["M9", 35.296, 244.765], ["M9", 43.296, 294.765], ["M9", 35.296, 294.765], ["M9", 43.296, 344.765], ["M9", 35.296, 344.765], ["M9", 43.296, 394.765], ["M9", 35.296, 394.765], ["M9", 43.296, 444.765], ["M9", 35.296, 444.765], ["M9", 43.296, 494.765], ["M9", 35.296, 494.765], ["M9", 43.296, 544.765], ["M9", 35.296, 544.765], ["M9", 43.296, 594.765], ["M9", 35.296, 594.765], ["M9", 43.296, 644.765], ["M9", 35.296, 644.765], ["M9", 43.296, 694.765], ["M9", 35.296, 694.765], ["M9", 99.296, 44.765], ["M9", 91.296, 44.765], ["M9", 99.296, 94.765], ["M9", 91.296, 94.765], ["M9", 99.296, 144.765], ["M9", 91.296, 144.765], ["M9", 99.296, 194.765], ["M9", 91.296, 194.765], ["M9", 99.296, 244.765], ["M9", 91.296, 244.765], ["M9", 99.296, 294.765], ["M9", 91.296, 294.765], ["M9", 99.296, 344.765], ["M9", 91.296, 344.765], ["M9", 99.296, 394.765], ["M9", 91.296, 394.765], ["M9", 99.296, 444.765], ["M9", 91.296, 444.765], ["M9", 99.296, 494.765], ["M9", 91.296, 494.765], ["M9", 99.296, 544.765], ["M9", 91.296, 544.765], ["M9", 99.296, 594.765], ["M9", 91.296, 594.765], ["M9", 99.296, 644.765], ["M9", 91.296, 644.765], ["M9", 99.296, 694.765], ["M9", 91.296, 694.765], ["M9", 147.296, 44.765], ["M9", 139.296, 44.765], ["M9", 147.296, 94.765], ["M9", 139.296, 94.765], ["M9", 147.296, 144.765], ["M9", 139.296, 144.765], ["M9", 147.296, 194.765], ["M9", 139.296, 194.765], ["M9", 147.296, 244.765], ["M9", 139.296, 244.765], ["M9", 147.296, 294.765], ["M9", 139.296, 294.765], ["M9", 147.296, 344.765], ["M9", 139.296, 344.765], ["M9", 147.296, 394.765], ["M9", 139.296, 394.765], ["M9", 147.296, 444.765], ["M9", 139.296, 444.765], ["M9", 147.296, 494.765], ["M9", 139.296, 494.765], ["M9", 147.296, 544.765], ["M9", 139.296, 544.765], ["M9", 147.296, 594.765], ["M9", 139.296, 594.765], ["M9", 147.296, 644.765], ["M9", 139.296, 644.765], ["M9", 147.296, 694.765], ["M9", 139.296, 694.765]]
