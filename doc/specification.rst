@@ -337,9 +337,11 @@ The strip is derived from its largest parts. A trie memory is 166.6 um tall,
 so it stands upright and sets the strip's width. Four of them side by side
 (81.3 um), two 12 um pin channels inside the facing pairs and a centre column
 of 50 um make a core about 155 um wide. The two rows of trie memories take
-about 345 um at the north. Levels 1 and 2 form the northern row and levels 3
-and 4 the southern one, so every dependent read crosses one channel or goes
-one row south. The source trie stands on the west and the destination trie on
+about 345 um at the north, with a gap of 2.16 um between them. Without the
+gap no wire reaches read_data[0] at the foot of a northern memory within the
+M4 spacing rule. Levels 1 and 2 form the northern row and levels 3 and 4 the
+southern one, so every dependent read crosses one channel or goes one row
+south. The source trie stands on the west and the destination trie on
 the east, with the western memories mirrored so that every pin edge faces its
 channel.
 
@@ -354,7 +356,7 @@ channel.
     | channel: bank 0 probe and response stages             |
     | u_bank0                                        | top |
     | channel, u_bank1, channel, u_bank2, channel, u_bank3  |
-    +------------------------------------------------------+  ~737
+    +------------------------------------------------------+  ~740
 
 A bank's four memories stand upright, flush with its south edge, each pin edge
 facing the logic of its way, since the router finds no pin access on a memory
@@ -363,7 +365,7 @@ um plus a row. Its width then follows from 54% utilization of its cells and its
 memories (4,213 um2). The bank has about half the planned cells, so it comes
 out at 136.5 by 88.6 um and stands flush with the west edge of the strip. The
 area east of it is top placement area. Four banks with their 12 um channels
-take about 400 um, so the strip is about 737 by 158 um, or 4.67:1 against the
+take about 400 um, so the strip is about 740 by 158 um, or 4.68:1 against the
 plan's 5:1. The floorplan scripts compute these sizes from the synthesised
 netlist and the memory views.
 
@@ -371,7 +373,11 @@ Key pins enter on the west edge and results leave on the east edge, both in
 the northern third, next to the dispatcher and the tracker. AXI, TAP, scan,
 clock and reset pins sit on the north edge. Probe buses leave the dispatcher
 at the south end of the centre column, run south on M7 over the banks and drop
-into the channel above their bank.
+into the channel above their bank. The flow places every register on a bank
+pin (the probe and response stages, configuration data and BIST status) in
+the rows of that channel, above its pin, before global placement. Left to the
+placer, the stages of the southern banks drifted up to 330 um north towards
+the tracker, so the short hop between bank and stage became a long one.
 
 Banks route on M1 to M6 with their power pins on M6. The top routes signals up
 to M7, and M8 and M9 carry only power. Bumps sit at a 50 um pitch for each rail

@@ -158,9 +158,11 @@ foreach net [$block getNets] {
   if { [$net isSpecial] || [$net getWire] == "NULL" } {
     continue
   }
-  set shapes [[$net getWire] getShapes]
-  foreach shape $shapes {
-    if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while { [$decoder next] != $odb::dbWireDecoder_END_DECODE } {
+    set layer [$decoder getLayer]
+    if { $layer != "NULL" && [$layer getRoutingLevel] > $top_level } {
       incr high_nets
       break
     }
@@ -170,6 +172,64 @@ puts "check: signal routing up to $::env(MAX_ROUTING_LAYER), $high_nets nets abo
 if { $high_nets > 0 } {
   fail "$high_nets signal nets are routed above $::setup(top_layer)"
 }
+
+# Supply rails: a via from every row's M2 rails up to the straps at least
+# every 12 um, twice the M5 strap pitch. A rail whose straps all stop short
+# of it is fed only from its far end through the thin M2 rail.
+set rail_via_gap 12.0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] } {
+        continue
+      }
+      set via [$box getBlockVia]
+      if { $via == "NULL" } {
+        set via [$box getTechVia]
+      }
+      if { [[$via getBottomLayer] getName] != "M2" } {
+        continue
+      }
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      lappend rail_vias($y) [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    }
+  }
+}
+set rail_tolerance [expr { [$block getDbUnitsPerMicron] / 50 }]
+set worst_gap 0
+set rails 0
+set bare_rails 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach rail_y [list [$box yMin] [$box yMax]] {
+    set xs {}
+    foreach via_y [array names rail_vias] {
+      if { abs($via_y - $rail_y) > $rail_tolerance } {
+        continue
+      }
+      foreach x $rail_vias($via_y) {
+        if { $x >= [$box xMin] && $x <= [$box xMax] } {
+          lappend xs $x
+        }
+      }
+    }
+    set previous [$box xMin]
+    set gap 0
+    foreach x [concat [lsort -integer $xs] [$box xMax]] {
+      set gap [expr { max($gap, $x - $previous) }]
+      set previous $x
+    }
+    incr rails
+    set worst_gap [expr { max($worst_gap, $gap) }]
+    if { [um $gap] > $rail_via_gap } {
+      incr bare_rails
+      fail [format "rail at y %.3f um of %s has %.3f um without a via to the straps" \
+        [um $rail_y] [$row getName] [um $gap]]
+    }
+  }
+}
+puts [format "check: %d row rails, longest stretch without a via %.3f um (limit %.1f um), %d over" \
+  $rails [um $worst_gap] $rail_via_gap $bare_rails]
 
 # Threshold voltage share of the standard cells
 set cells 0

@@ -61,6 +61,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/place.tcl
 # and only slows placement.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_RESIZE_TCL   = $(TOP_FLOW_DIR)/resize.tcl
+# Slew and capacitance margins of repair_design, in percent. Without them the
+# routed top had 389 input pins over the slew limit, on long wires that the
+# placement estimate had taken for short.
+export SLEW_MARGIN       = 20
+export CAP_MARGIN        = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export TNS_END_PERCENT   = 100

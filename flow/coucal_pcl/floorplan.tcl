@@ -35,9 +35,10 @@ set trie_row [expr { 4 * $width(trie) + 2 * $::setup(pin_channel) + $::setup(cen
 set core_width [expr { max($trie_row, $width(bank)) }]
 set core_width [expr { ceil($core_width / $site_width - 1e-6) * $site_width }]
 set centre_column [expr { $core_width - 4 * $width(trie) - 2 * $::setup(pin_channel) }]
-set core_height [expr { 2 * $height(trie) + 4 * ($::setup(bank_channel) + $height(bank)) }]
+set trie_rows [expr { 2 * $height(trie) + $::setup(trie_row_gap) }]
+set core_height [expr { $trie_rows + 4 * ($::setup(bank_channel) + $height(bank)) }]
 set core_height [expr { floor($core_height / $row_height + 1e-6) * $row_height }]
-set bank_channel [expr { ($core_height - 2 * $height(trie)) / 4 - $height(bank) }]
+set bank_channel [expr { ($core_height - $trie_rows) / 4 - $height(bank) }]
 
 # Set the outline for initialize_floorplan
 set margin_x $::setup(margin_x)

@@ -13,7 +13,7 @@ set trie_width [ord::dbu_to_microns [[$db findMaster $::setup(trie_master)] getW
 set trie_height [ord::dbu_to_microns [[$db findMaster $::setup(trie_master)] getHeight]]
 set bank_height [ord::dbu_to_microns [[$db findMaster $::setup(bank_master)] getHeight]]
 set pin_channel $::setup(pin_channel)
-set bank_channel [expr { ($core_top - $core_bottom - 2 * $trie_height) / 4 - $bank_height }]
+set bank_channel [expr { ($core_top - $core_bottom - 2 * $trie_height - $::setup(trie_row_gap)) / 4 - $bank_height }]
 
 # Place a block within a region
 # place_macro rounds the pins to the nearest routing track, which can push a
@@ -92,8 +92,9 @@ foreach row {0 1} {
     set bottom [place_block $inner [expr { $pair_left + $trie_width + $pin_channel }] $y R0 $region]
     set row_bottom [expr { min($row_bottom, $bottom) }]
   }
-  set row_top $row_bottom
+  set row_top [expr { $row_bottom - $::setup(trie_row_gap) }]
 }
+set trie_bottom $row_bottom
 
 # Stack the banks from the core bottom, each under its own channel
 # What the rounding leaves over goes to the channel above u_bank0.
@@ -103,12 +104,12 @@ foreach bank [lreverse $::setup(banks)] {
   if { $inst == "NULL" } {
     utl::error FLW 933 "No instance $bank."
   }
-  set region [list $core_left $floor $core_right $row_top]
+  set region [list $core_left $floor $core_right $trie_bottom]
   set bottom [place_block $inst $core_left $floor R0 $region]
   set bank_top($bank) [expr { $bottom + $bank_height }]
   set floor [expr { $bank_top($bank) + $bank_channel }]
 }
-set ceiling $row_top
+set ceiling $trie_bottom
 foreach bank $::setup(banks) {
   utl::info FLW 934 [format "Channel above %s %.3f um." $bank [expr { $ceiling - $bank_top($bank) }]]
   set ceiling [expr { $bank_top($bank) - $bank_height }]

@@ -32,6 +32,9 @@ define_pdn_grid -macro -name trie -cells fakeram7_2048x39 -voltage_domains CORE 
 add_pdn_connect -grid trie -layers {M4 M5}
 
 # Join the banks' M6 pins from the M7 straps
+# The core straps stop 0.2 um from a bank's north and south edges. With the
+# 0.5 um used at the sides, the M5 straps above u_bank0 ended 11 nm under the
+# first row's VDD rail, which got no via and dropped 95% of the supply.
 define_pdn_grid -macro -name bank -cells probe_bank -voltage_domains CORE \
-  -halo {0.5 0.5 0.5 0.5}
+  -halo {0.5 0.2 0.5 0.2}
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -18,6 +18,176 @@ foreach name $::setup(banks) {
 }
 set banks [lsort -integer -decreasing -index 1 $banks]
 
+# Registers on a bank pin's net, directly or through one inverter or buffer
+proc pin_registers { bank iterm } {
+  set found {}
+  set nets [list [$iterm getNet]]
+  set depth 0
+  while { [llength $nets] > 0 && $depth < 2 } {
+    set next {}
+    foreach net $nets {
+      if { $net == "NULL" } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        set master [$inst getMaster]
+        if { $inst == $bank || [$master isBlock] } {
+          continue
+        }
+        if { [$master isSequential] } {
+          lappend found $inst
+        } elseif { [regexp {^(INV|BUF)} [$master getName]] } {
+          foreach term [$inst getITerms] {
+            if { $term != $other && [[$term getMTerm] getSigType] == "SIGNAL" && [$term getNet] != $net } {
+              lappend next [$term getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+    incr depth
+  }
+  return [lsort -unique $found]
+}
+
+# Place each bank's channel stage in the channel above the bank
+# Left to the placer, the stage registers of u_bank3 went up to 330 um north of
+# the bank, beside the tracker, and its responses then missed setup by 554 ps.
+# Each register at a bank pin goes into the channel rows above that pin,
+# closest to the bank first, on every other row to leave room for hold
+# buffers. They stay FIRM through global placement, and resize.tcl frees them.
+set block_insts {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend block_insts $inst
+  }
+}
+set claims [dict create]
+foreach bank_entry $banks {
+  set bank [lindex $bank_entry 0]
+  foreach iterm [$bank getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set skip [expr { [[$iterm getMTerm] getSigType] != "SIGNAL" }]
+    foreach pattern $::setup(bank_pin_skip) {
+      if { [string match $pattern $pin] } {
+        set skip 1
+      }
+    }
+    if { $skip } {
+      continue
+    }
+    set registers [pin_registers $bank $iterm]
+    if { [llength $registers] > $::setup(stage_fanout) } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach register $registers {
+      dict lappend claims [$register getName] [list [$bank getName] $pin_x]
+    }
+  }
+}
+foreach bank_entry $banks {
+  set bank [lindex $bank_entry 0]
+  set bank_box [$bank getBBox]
+  set floor [$bank_box yMax]
+  set ceiling [[$block getCoreArea] yMax]
+  foreach other $block_insts {
+    set other_box [$other getBBox]
+    if { [$other_box yMin] >= $floor && [$other_box yMin] < $ceiling } {
+      set ceiling [$other_box yMin]
+    }
+  }
+
+  # Rows of the channel, every other one, and the fixed cells in them
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMin] >= $floor && [$box yMax] <= $ceiling && [$box xMin] <= [$bank_box xMin] } {
+      lappend rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set used_rows {}
+  for { set index 0 } { $index < [llength $rows] } { incr index 2 } {
+    lappend used_rows [lindex $rows $index]
+  }
+  foreach row $used_rows {
+    set blocked([lindex $row 0]) {}
+  }
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] ni {FIXED LOCKED FIRM COVER} || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { [info exists blocked([$box yMin])] } {
+      lappend blocked([$box yMin]) [list [$box xMin] [$box xMax]]
+    }
+  }
+
+  # Registers of this bank alone, west to east by pin
+  set stage {}
+  dict for {name owners} $claims {
+    set banks_named [lsort -unique [lmap owner $owners { lindex $owner 0 }]]
+    if { $banks_named != [list [$bank getName]] } {
+      continue
+    }
+    set x 0.0
+    foreach owner $owners {
+      set x [expr { $x + [lindex $owner 1] }]
+    }
+    lappend stage [list [$block findInst $name] [expr { int($x / [llength $owners]) }]]
+  }
+  set stage [lsort -integer -index 1 $stage]
+
+  # Put each at the first row with room near its pin, else where it is least far
+  foreach row $used_rows {
+    set cursor([lindex $row 0]) [lindex $row 1]
+  }
+  set reach [ord::microns_to_dbu $::setup(stage_reach)]
+  set placed 0
+  foreach entry $stage {
+    lassign $entry inst target
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    foreach row $used_rows {
+      lassign $row row_y row_left row_right site_width orient
+      set x [expr { max($cursor($row_y), $target - $width / 2) }]
+      set x [expr { $row_left + $site_width * int(ceil(double($x - $row_left) / $site_width)) }]
+      foreach interval [lsort -integer -index 0 $blocked($row_y)] {
+        lassign $interval left right
+        if { $x < $right && $left < $x + $width } {
+          set x [expr { $row_left + $site_width * int(ceil(double($right - $row_left) / $site_width)) }]
+        }
+      }
+      if { $x + $width > $row_right } {
+        continue
+      }
+      set distance [expr { abs($x + $width / 2 - $target) }]
+      if { $best == {} || $distance < [lindex $best 0] } {
+        set best [list $distance $row_y $x $orient]
+      }
+      if { $distance <= $reach } {
+        break
+      }
+    }
+    if { $best == {} } {
+      utl::error FLW 63 "No room in the channel above [$bank getName] for [$inst getName]."
+    }
+    lassign $best distance row_y x orient
+    $inst setOrient $orient
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    set cursor($row_y) [expr { $x + $width }]
+    incr placed
+  }
+  utl::info FLW 64 [format "Channel stage of %s: %d registers in %d rows of the %.3f um channel." \
+    [$bank getName] $placed [llength $used_rows] [ord::dbu_to_microns [expr { $ceiling - $floor }]]]
+  array unset blocked
+  array unset cursor
+}
+
 # Sort the scan flops by clock and by the bank that follows them. A segment
 # holds the flops north of its bank's top edge and south of the bank before.
 set flop_count 0

@@ -11,6 +11,10 @@ set ::setup(banks)       {u_bank0 u_bank1 u_bank2 u_bank3}
 set ::setup(pin_channel)   12.0
 set ::setup(centre_column) 50.0
 set ::setup(bank_channel)  11.952
+# Gap between the two trie rows, eight placement rows
+# With the rows abutting, no wire reached read_data[0] at the foot of a
+# northern memory without coming within M4 spacing of the memory below.
+set ::setup(trie_row_gap)  2.16
 # Cell density that the placer may reach in the channels below u_bank0 and
 # beside the banks, in percent
 set ::setup(channel_density) 20.0
@@ -18,6 +22,14 @@ set ::setup(channel_density) 20.0
 # core edge has its pins on the M5 tracks.
 set ::setup(margin_x)      1.296
 set ::setup(margin_y)      1.08
+
+# Channel stages
+# Bank pins whose registers are not a channel stage, the registers that a pin
+# may have before it counts as a shared net, and how far in um a register may
+# sit from its pin before the next row is tried
+set ::setup(bank_pin_skip) {clk scan_* test_mode}
+set ::setup(stage_fanout)  2
+set ::setup(stage_reach)   3.0
 
 # Pins
 set ::setup(west_pins)  {key_*}
