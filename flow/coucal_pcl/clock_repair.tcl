@@ -82,7 +82,11 @@ proc pad_clock { load_pin pins target prefix } {
 
 # Repeat the clock from a source net to a macro's clock pin, with a buffer
 # every tap_spacing um along the way and the last one beside the pin
-set ::tap_spacing 60.0
+# At 60 um a stage took about 48 ps, and the taps to u_bank2 and u_bank3 came
+# 73 and 83 ps late even from the root. At 100 um every bank was clocked
+# within 5 ps of its target.
+set ::tap_spacing 100.0
+set ::tap_stage_delay 50.0
 proc tap_prefix { name } {
   return "macro_clock_tap_[string map {\\ {} [ _ ] {} . _} $name]"
 }
@@ -141,7 +145,7 @@ proc remove_tap { name tap } {
 # Clock a memory or bank through a tap from the register tree, then pad it
 # with delay buffers to its target. The tap starts at the nearest leaf of the
 # tree or at a net higher up, the first whose driver leaves time for the tap's
-# stages (about 40 ps each). A long wire hung on the tree directly delays the
+# stages. A long wire hung on the tree directly delays the
 # whole tree behind it: in one run, eight macros fed from the root's net
 # moved the registers' mean arrival from 658 to 897 ps.
 proc hang_macro { name root_name target } {
@@ -181,7 +185,7 @@ proc hang_macro { name root_name target } {
     set stages [expr { max(1, int(ceil((abs($x - $pin_x) + abs($y - $pin_y)) / \
       [ord::microns_to_dbu $::tap_spacing]))) }]
     set driver_name "[$driver_inst getName]/[[$driver getMTerm] getName]"
-    lappend chain [list $net [expr { [get_property [get_pins $driver_name] arrival_max_rise] + 40.0 * $stages }]]
+    lappend chain [list $net [expr { [get_property [get_pins $driver_name] arrival_max_rise] + $::tap_stage_delay * $stages }]]
     set input [$driver_inst findITerm A]
     if { $input == "NULL" } {
       break
