@@ -169,3 +169,13 @@ files made the run.
      - 4
      - 5,476 (cells outside the banks)
      - top-detailed-route
+   * - Bank, repair margins of 20% adopted
+     - ``probe_bank``
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +6.6 (est.)
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2,335
+     - bank-repair-margin
