@@ -7,5 +7,11 @@
 # and M5. M8 stays for power, and the detailed route goes back to M7.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M6 0.25
 set_global_routing_layer_adjustment M8 1.0
+
+# Leave M7 at its full capacity
+# Over a bank the router gives M7 only about a third of its tracks, and with
+# the channel stages in place about 700 nets cross u_bank0. At 0.25 they
+# overflowed M7 there and spilled onto the blocked M3 (11,779 overflows).
+set_global_routing_layer_adjustment $::env(MAX_ROUTING_LAYER) 0.0
