@@ -388,7 +388,9 @@ Note that OpenROAD's global router closes the top routing layer over any block
 whose obstructions reach the layer below it. With M7 on top, no net could
 cross a bank. The top's global route therefore runs with M8 as its top layer
 at no capacity, and the detailed router stops at M7, so no signal wire lies on
-M8.
+M8. Over a bank the global router still leaves M7 about a third of its
+tracks, and about 700 nets cross ``u_bank0``, so M7 keeps its full capacity in
+the global route while the lower layers are reduced by a quarter.
 
 Budgets
 -------
