@@ -179,3 +179,13 @@ files made the run.
      - 0
      - 2,335
      - bank-repair-margin
+   * - Top, channel stages, trie row gap, M7 at full capacity
+     - ``coucal_pcl``
+     - routed, GDS, sign-off run (drc left out)
+     - -355.8 (est.)
+     - -32,010 (est.)
+     - -120.3
+     - 0
+     - 0 (routing); drc not run
+     - 5,788 (cells outside the banks)
+     - top-channel-stages

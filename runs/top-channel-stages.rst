@@ -136,3 +136,105 @@ The incremental global route of those 2,448 nets had not finished in two
 tries, stopped after 22 and 14 minutes. The start figures equal the
 sign-off run's, so the extraction in the script matches sign-off's. The
 script is not part of the flow, since it never reached a routed result.
+
+Detailed route
+--------------
+
+Detailed routing (``make top-route FLOW_CORES=10``) converged to no
+violation, and no antenna violation was found:
+
+.. code-block:: text
+
+   [INFO FLW-0080] Detailed route: no global route guide above M7.
+   violations by iteration: 18611, 3819, 3340, 135, 17, 1, 1, 6, 0
+   [INFO DRT-0267] cpu time = 13:55:16, elapsed time = 01:43:08, memory = 18268.33 (MB), peak = 23303.42 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+The routed wirelength is 658,474 um (651,037 um on the first routed top). The
+four M4 spacing violations at the trie memories are gone with the gap.
+
+Two copies of the detailed route ran for the first 45 minutes, because a
+stopped global route left a second waiting job behind, which started the
+route as well. The operating system stopped one of them for want of memory
+(two times 23 GB), and the other wrote the database. It then failed on the
+log file that both shared, so the fill and copy steps after it were run by
+hand (``make coucal_pcl-orfs FLOW_TARGET="do-5_3_fillcell do-5_route
+do-5_route.sdc"``). The two copies had the same inputs and thread count.
+
+Sign-off of the routed top
+--------------------------
+
+``make top-final`` (12 threads) wrote the GDS with the bank's merged in. The
+sign-off command then ran every check but ``drc`` (``--only``, 14 cores,
+``--record``). Routing, levels and record failed only on pending rows that no
+longer had anything under them, and these rows were removed:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  routing      fail pending/*: nothing fails under the pending row coucal_pcl:routing
+   FAIL  levels       fail pending/*: nothing fails under the pending row coucal_pcl:levels
+   OPEN  slack        fail setup/func/SS: -0.35582 ns, u_pipe.response_rule[49]$_DFF_P_/QN to u_tracker.slot_valid[1]$_SDFF_PP0_/D; 970 of 12710 endpoints miss
+   OPEN  slack        fail hold/func/FF: -0.12028 ns, u_dispatch.g_store[2].entry_key[53]$_DFF_P_/QN to u_dispatch.g_bank[1].issued_key[53]$_DFFE_PP_/D; 958 of 12679 endpoints miss
+   OPEN  clocks       fail port_skew/func/SS/clk: 0.087046 ns (at most 0.041665), u_key.lookup_key[104]$_DFFE_PP_/CLK; 80 of 252 port registers over
+   OPEN  clocks       fail slew/func/TT: 171.59 ps (at most 60), u_pipe.response_rule[50]$_DFF_P_/CLK; 8 of 5874 pins over
+   OPEN  electrical   fail slew/func/SS: 431 pins over; worst place17915/A 0.6293 ns (at most 0.32)
+   OPEN  ir           fail drop/VDD: 2.0479 % (at most 1.8), 14.3 mV at u_bank2
+   OPEN  ir           fail drop/VSS: 2.9853 % (at most 1.8), 20.9 mV at u_bank3
+   SIGNOFF FAIL coucal_pcl (not signed off): 22 passed; failed: routing, levels, record; open: ir, slack, clocks, electrical; not run: drc
+
+.. list-table:: First and second routed top
+   :header-rows: 1
+
+   * - Figure
+     - 78304cc
+     - ca10565
+   * - Routing violations
+     - 4
+     - 0
+   * - Setup, slow
+     - -554.3 ps, 1,068 endpoints
+     - -355.8 ps, 970 endpoints
+   * - Hold, fast
+     - -152.9 ps
+     - -120.3 ps, 958 endpoints
+   * - Slew pins over, slow
+     - 389 (worst 0.656 ns)
+     - 431 (worst 0.629 ns)
+   * - Port register skew, slow
+     - 56.6 ps
+     - 87.0 ps
+   * - Clock pins over 60 ps slew, typical
+     - 3 (worst 361.4 ps)
+     - 8 (worst 171.6 ps)
+   * - Static drop, VDD / VSS (workload)
+     - 95.7% / 2.36%
+     - 2.05% / 2.99%
+   * - equiv, rtl
+     - open
+     - pass
+   * - levels
+     - open (bank OPEN)
+     - pass
+
+The project's own checks on the routed netlists (``build/own``):
+
+- ``scripts/flat_timing.sh coucal_pcl``: FLAT FAIL, setup -355.8 ps (func,
+  slow), hold -120.3 ps (fast), ``clk`` port register skew 97.7 ps (102 of
+  252 over). The bank alone passes in every mode at both corners.
+- ``scripts/ir_load.sh coucal_pcl``: IR PASS, VDD 1.358% and VSS 1.676% at
+  1.25 times the lookup load (124.4 mW), against 2.25%, and 1.770% and
+  2.205% with the bank's own drop, against 3%.
+
+The worst setup path is a response stage register in a bank channel into the
+tracker's merge, whose launch clock arrives about 120 ps after the tracker's.
+The hold misses are in the dispatcher, between its gated store registers and
+the issue registers, and on scan paths between them. The slew misses are the
+long wires over the banks, which placement's repair estimated short. The
+port registers spread because the key registers near the west edge are
+clocked early and the result registers near the east edge late.
+
+Not run: drc, which stays pending, and the routed ECO, which is not in the
+flow.

@@ -10,18 +10,18 @@ partition `probe_bank`, each with four 256-word memories.
 
 ![Placed top level, north at the top: trie memories in two rows, four banks below](runs/coucal_pcl_place.png)
 
-**Not signed off.** Both levels are now routed to GDS. The bank's whole
-sign-off is OPEN on one slew miss. The top's first sign-off run on its routed
-database, with drc left out, is open on routing (four M4 spacing violations
-where the trie rows abut), timing (the repair after global routing is
-skipped for now), slew, port register skew, static drop at one corner of the
-grid, the banks' scan inputs in the netlist comparisons, and the bank's own
-verdict (runs/top-detailed-route). Open items stand in `signoff/pending`.
+**Not signed off.** The bank signs off whole (SIGNOFF PASS, runs/bank-repair-margin).
+The top is routed to GDS with no routing violation. Its sign-off run on the
+routed database, with drc left out, is open on setup and hold, slew, port
+register skew and clock-pin slew, and static drop at the southern banks
+(runs/top-channel-stages). The repair after global routing is skipped and
+no routed ECO is in the flow yet. Open items stand in `signoff/pending`.
 
 The RTL is frozen at commit c27b1d3 (runs/rtl-freeze). At 54% utilization the
 bank's die is 136.512 x 88.560 um (core 134.784 x 84.240 um), and the top's
-die is 157.950 x 737.370 um (core 155.358 x 735.210 um). A later RTL change
-needs a reason from a report, a review or a failing test.
+die is 157.950 x 739.530 um (core 155.358 x 737.370 um), with a 2.16 um gap
+between the trie rows. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Status
 
@@ -34,37 +34,38 @@ on the memories' typical-only timing views.
 | Sustained lookups | at least 0.5 a cycle | 0.5 at depth 14; 0.5 at depths 8 and 14 (`make bench-depth`) | sign-off bench and CI, f294a93 |
 | Latency without contention | at most 28 cycles | 26 (eight tuples in one bank, and all 32) | sign-off bench, f294a93 |
 | BIST through the TAP | at most 25,000 cycles | 20,856 (bench, keys in flight first); 20,508 on the routed netlists of both levels, no macro failing | sign-off bench, f294a93; `scripts/bist_gates.sh`, top-detailed-route, 78304cc |
-| Coverage, top and bank | 90% of lines and branches | top 99.2% and 99.5%; bank 100% and 100% | CI rehearsal, f294a93 |
-| Mutants, top and bank | 85% of 30, 70% of 20 in control | top 100% and 90%; bank 93% and 95% | CI rehearsal, f294a93 |
+| Coverage, top and bank | 90% of lines and branches | top 99.2% and 99.5%; bank 100% and 100% | CI rehearsal, ca10565 |
+| Mutants, top and bank | 85% of 30, 70% of 20 in control | top 100% and 90%; bank 93% and 95% | CI rehearsal, ca10565 |
 | Four-state reset (Icarus) | no unknown control output | none | `scripts/reset_xcheck.sh`, 3c87797 |
 | Bank cells | planned 20,000 | 9,539 logic cells, 14,952 placed after the tree and hold repair | bank-grid-and-hold, 3738c3c |
-| Top cells | planned 16,000 | 33,973 placed, over the plan (the tracker's 32 merge entries) | top-scan-and-clock, f611c84 |
-| Bank setup, slow / fast | 0 ps | +21.2 / +249.1 ps (est.) | bank-grid-and-hold, 3738c3c |
-| Bank hold, slow / fast | 0 ps | +25.7 / +6.5 ps (est.) | bank-grid-and-hold, 3738c3c |
-| Bank flat timing | 0 ps in four modes | met in every mode at both corners | `scripts/flat_timing.sh`, 3c87797 |
-| Top flat timing, routed | 0 ps in four modes | setup -562.3 ps (func, slow), hold -156.4 ps (fast) | `scripts/flat_timing.sh`, top-detailed-route, 78304cc |
-| Port register skew, bank | 5% of the period (41.7 ps) | 33.1 ps slow, 19.2 ps fast | `scripts/flat_timing.sh`, 3c87797 |
-| Port register skew, top (flat) | 5% of the period (41.7 ps) | 96.2 ps slow, 59.5 ps fast on clk (203 and 126 of 252 port registers over); s_axi_aclk 1.8 ps | `scripts/flat_timing.sh`, top-detailed-route, 78304cc |
-| Top setup at placement | no worse than -42 ps | +3.4 ps (est.), with the channel blockages (was +0.9 ps at f611c84) | top-global-route, 4dcc299 |
-| Top setup after the clock tree | 0 ps | -89.2 ps (80 endpoints) on placement parasitics, after the clock taps and hold repair (was -126.2 ps on 1,445 endpoints at 2921e66) | top-clock-balance, 6478013 |
-| Top hold after the clock tree | 0 ps | +7.4 ps after 2,155 hold buffers | top-clock-balance, 6478013 |
-| Top setup and hold, routed | 0 ps | setup -554.3 ps (slow, 1,068 endpoints), hold -152.9 ps (fast), without the repair after global routing (est.) | sign-off run without drc, top-detailed-route, 78304cc |
-| Bank utilization | 54% | 54.0% at the floorplan, 57.7% routed | bank-sizing, bank-grid-and-hold |
-| Outline at 54% | | bank die 136.512 x 88.560 um (core 134.784 x 84.240); top die 157.950 x 737.370 um | bank-sizing, top-scan-and-clock |
+| Top cells | planned 16,000 | 34,712 placed before the clock tree, then 5,210 hold buffers; over the plan (the tracker's 32 merge entries) | `make top-check`, top-channel-stages, f8805f4 |
+| Bank setup, slow / fast | 0 ps | +6.6 / +217.1 ps (est.) | sign-off, bank-repair-margin, 02ac1dc |
+| Bank hold, slow / fast | 0 ps | +28.7 / +9.1 ps (est.) | sign-off, bank-repair-margin, 02ac1dc |
+| Bank flat timing | 0 ps in four modes | met in every mode at both corners | `scripts/flat_timing.sh`, bank-repair-margin, 02ac1dc |
+| Top flat timing, routed | 0 ps in four modes | setup -355.8 ps (func, slow), hold -120.3 ps (fast) | `scripts/flat_timing.sh`, top-channel-stages, ca10565 |
+| Port register skew, bank | 5% of the period (41.7 ps) | 32.4 ps slow, 18.8 ps fast | `scripts/flat_timing.sh`, bank-repair-margin, 02ac1dc |
+| Port register skew, top (flat) | 5% of the period (41.7 ps) | 97.7 ps slow, 87.0 ps fast on clk (102 of 252 port registers over); s_axi_aclk 27.6 ps | `scripts/flat_timing.sh`, top-channel-stages, ca10565 |
+| Top setup at placement | no worse than -42 ps | +0.2 ps (est.), with the channel stages placed above their banks | top-channel-stages, f8805f4 |
+| Top setup after the clock tree | 0 ps | -127.6 ps (TNS -13,009 ps) on placement parasitics with the clock wires on M5, after the clock taps and hold repair | top-channel-stages, ca10565 |
+| Top hold after the clock tree | 0 ps | +7.3 ps after 5,210 hold buffers | top-channel-stages, ca10565 |
+| Top setup and hold, routed | 0 ps | setup -355.8 ps (slow, 970 endpoints), hold -120.3 ps (fast, 958 endpoints), without repair after global routing (est.) | sign-off run without drc, top-channel-stages, ca10565 |
+| Bank utilization | 54% | 54.0% at the floorplan, 57.7% routed | bank-sizing, bank-repair-margin |
+| Outline at 54% | | bank die 136.512 x 88.560 um (core 134.784 x 84.240); top die 157.950 x 739.530 um | bank-sizing, top-channel-stages |
 | RTL freeze | declared, with the outline | frozen at c27b1d3 | rtl-freeze |
-| Channels | at most 12 um | 11.86 to 11.99 um above the banks | `make top-check`, 3c87797 |
-| Strip outline | about 5:1 | 4.67:1 | `make top-check`, 3c87797 |
+| Channels | at most 12 um | 11.81 to 11.99 um above the banks | `make top-check`, f8805f4 |
+| Strip outline | about 5:1 | 4.68:1 | `make top-check`, f8805f4 |
 | Pin sides | key west, result east, northern third; rest north | met at both levels | `make top-check`, 3c87797; `make bank-check` in the CI rehearsal, f294a93 |
-| SLVT share | at most 32% at each level | bank 18.3% synthesised; top 15.3% placed | bank-first-synthesis; `make top-check`, 3c87797 |
+| SLVT share | at most 32% at each level | bank 18.3% synthesised; top 15.0% placed | bank-first-synthesis; `make top-check`, f8805f4 |
 | Scan chains | 16, within eight flops | 16 chains of 1,163 to 1,167 flops shift through the routed netlists of both levels (18,624 flops, 70 lockup latches at the top, 16 in each bank) | `scripts/scan_shift.sh`, top-detailed-route, 78304cc; `make top-check`, 3c87797 |
-| Static drop at 1.25 times the stated load | 0.75% bank, 2.25% top, 3% in all | bank 0.41% VDD, 0.52% VSS; top VSS 1.33%, VDD 836 mV at one cell at the west end of the channel above u_bank0 | `scripts/ir_load.sh`, 3c87797; top-detailed-route, 78304cc |
-| Static drop on the workload (sign-off) | 0.6% bank, 1.8% top | bank 0.41%; top VDD 95.7% at one corner of the grid, VSS 2.36% | bank-grid-and-hold, 3738c3c; top-detailed-route, 78304cc |
-| DRC, LVS, routing | clean | bank clean; top global route without overflow, LVS traced clean, 4 M4 spacing violations after detailed routing, DRC not yet finished | bank-grid-and-hold; top-detailed-route, 78304cc |
-| Sign-off | SIGNOFF PASS at both levels | bank OPEN (electrical); top run on its routed database without drc, open on nine checks (crossings passed in a run of its own) | bank-grid-and-hold; top-detailed-route, 78304cc |
+| Static drop at 1.25 times the stated load | 0.75% bank, 2.25% top, 3% in all | bank 0.41% VDD, 0.53% VSS; top 1.36% VDD, 1.68% VSS; 1.77% and 2.21% in all | `scripts/ir_load.sh`, top-channel-stages, ca10565 |
+| Static drop on the workload (sign-off) | 0.6% bank, 1.8% top | bank 0.33% VDD, 0.42% VSS; top VDD 2.05%, VSS 2.99%, worst at u_bank2 and u_bank3 | bank-repair-margin, 02ac1dc; top-channel-stages, ca10565 |
+| DRC, LVS, routing | clean | bank clean; top global route without overflow, no violation after detailed routing, LVS traced clean, drc not run | bank-repair-margin; top-channel-stages, ca10565 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top run on its routed database without drc, open on slack, clocks, electrical and ir | bank-repair-margin, 02ac1dc; top-channel-stages, ca10565 |
 
 The specification's clock-path slew limit is not set in the constraints
 (no `set_max_transition -clock_path`), so no clock-slew script is run. The
-sign-off command's own clock slew at the bank's registers is 27 ps.
+sign-off command's own clock slew at the bank's registers is 23.1 ps at the
+typical corner (bank-repair-margin).
 
 ## Documents
 
