@@ -72,3 +72,6 @@ gained a hold buffer at global route and kept 0.7 ps. The margin is not yet in
 the committed flow. It changes the bank's views and so the top from its clock
 tree on, and the near-zero setup slack and the net that passed by chance
 need a look first.
+
+The margins were adopted afterwards, and the bank then signed off whole
+(runs/bank-repair-margin).

@@ -227,6 +227,10 @@ The project's own checks on the routed netlists (``build/own``):
 - ``scripts/ir_load.sh coucal_pcl``: IR PASS, VDD 1.358% and VSS 1.676% at
   1.25 times the lookup load (124.4 mW), against 2.25%, and 1.770% and
   2.205% with the bank's own drop, against 3%.
+- ``scripts/scan_shift.sh``: SCAN PASS, 18,624 flops in 16 chains of 1,163 to
+  1,167 through the routed netlists of both levels.
+- ``scripts/bist_gates.sh``: BIST PASS, 20,508 cycles from the request through
+  the TAP, no memory failing.
 
 The worst setup path is a response stage register in a bank channel into the
 tracker's merge, whose launch clock arrives about 120 ps after the tracker's.

@@ -33,7 +33,7 @@ on the memories' typical-only timing views.
 |---|---|---|---|
 | Sustained lookups | at least 0.5 a cycle | 0.5 at depth 14; 0.5 at depths 8 and 14 (`make bench-depth`) | sign-off bench and CI, f294a93 |
 | Latency without contention | at most 28 cycles | 26 (eight tuples in one bank, and all 32) | sign-off bench, f294a93 |
-| BIST through the TAP | at most 25,000 cycles | 20,856 (bench, keys in flight first); 20,508 on the routed netlists of both levels, no macro failing | sign-off bench, f294a93; `scripts/bist_gates.sh`, top-detailed-route, 78304cc |
+| BIST through the TAP | at most 25,000 cycles | 20,856 (bench, keys in flight first); 20,508 on the routed netlists of both levels, no macro failing | sign-off bench, f294a93; `scripts/bist_gates.sh`, top-channel-stages, ca10565 |
 | Coverage, top and bank | 90% of lines and branches | top 99.2% and 99.5%; bank 100% and 100% | CI rehearsal, ca10565 |
 | Mutants, top and bank | 85% of 30, 70% of 20 in control | top 100% and 90%; bank 93% and 95% | CI rehearsal, ca10565 |
 | Four-state reset (Icarus) | no unknown control output | none | `scripts/reset_xcheck.sh`, 3c87797 |
@@ -56,7 +56,7 @@ on the memories' typical-only timing views.
 | Strip outline | about 5:1 | 4.68:1 | `make top-check`, f8805f4 |
 | Pin sides | key west, result east, northern third; rest north | met at both levels | `make top-check`, 3c87797; `make bank-check` in the CI rehearsal, f294a93 |
 | SLVT share | at most 32% at each level | bank 18.3% synthesised; top 15.0% placed | bank-first-synthesis; `make top-check`, f8805f4 |
-| Scan chains | 16, within eight flops | 16 chains of 1,163 to 1,167 flops shift through the routed netlists of both levels (18,624 flops, 70 lockup latches at the top, 16 in each bank) | `scripts/scan_shift.sh`, top-detailed-route, 78304cc; `make top-check`, 3c87797 |
+| Scan chains | 16, within eight flops | 16 chains of 1,163 to 1,167 flops shift through the routed netlists of both levels (18,624 flops, 74 lockup latches at the top, 16 in each bank) | `scripts/scan_shift.sh`, top-channel-stages, ca10565; `make top-check`, f8805f4 |
 | Static drop at 1.25 times the stated load | 0.75% bank, 2.25% top, 3% in all | bank 0.41% VDD, 0.53% VSS; top 1.36% VDD, 1.68% VSS; 1.77% and 2.21% in all | `scripts/ir_load.sh`, top-channel-stages, ca10565 |
 | Static drop on the workload (sign-off) | 0.6% bank, 1.8% top | bank 0.33% VDD, 0.42% VSS; top VDD 2.05%, VSS 2.99%, worst at u_bank2 and u_bank3 | bank-repair-margin, 02ac1dc; top-channel-stages, ca10565 |
 | DRC, LVS, routing | clean | bank clean; top global route without overflow, no violation after detailed routing, LVS traced clean, drc not run | bank-repair-margin; top-channel-stages, ca10565 |
@@ -94,7 +94,7 @@ read_slang, Verilator, Icarus Verilog, KLayout, GNU make and ImageMagick's
 | `make bank-final`, `make top-final` | A level to a routed database and GDS |
 | `make bank-signoff` | The whole sign-off of the bank |
 | `make bank-abstract` | The bank's LEF and slow, typical and fast Liberty, one corner a session |
-| `make bank-check`, `make top-check` | Floorplan, pin, layer, SLVT and scan-chain checks of a placed level |
+| `make bank-check`, `make top-check` | Floorplan, pin, layer, SLVT and scan-chain checks of a placed level; the top's also checks that every row rail has a via to the straps at least every 12 um |
 | `scripts/reset_xcheck.sh` | Four-state reset simulation in Icarus |
 | `scripts/scan_shift.sh LEVEL OUT NETLIST [BANK_NETLIST]` | Scan shift through every chain of a netlist (the top with the bank's netlist) |
 | `scripts/flat_timing.sh LEVEL OUT` | Flat timing of a level and the levels below it in sta, every mode at both corners, with the port-register skew |
