@@ -3,18 +3,94 @@
 source $::env(TOP_FLOW_DIR)/setup.tcl
 set block [ord::get_db_block]
 
+# Nets of the clock trees, from the clock ports through buffers, inverters
+# and clock gates to the registers, memories and banks
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      lappend nets [$block findNet [get_full_name $port]]
+    }
+  }
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if { $net == "NULL" || [dict exists $found [$net getName]] } {
+      continue
+    }
+    dict set found [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set output "NULL"
+      if { [regexp {^(BUF|INV|HB)} [$master getName]] } {
+        set output [[$iterm getInst] findITerm Y]
+      } elseif { [string match ICG* [$master getName]] && [[$iterm getMTerm] getName] == "CLK" } {
+        set output [[$iterm getInst] findITerm GCLK]
+      }
+      if { $output != "NULL" && [$output getNet] != "NULL" } {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Time signal nets on the global route and clock nets as the clock step did
+# The global route's estimate put the registers' clock 51 ps later on average
+# than the clock step's M5 estimate, and spread them over 148 ps instead of
+# 54. The extracted routed top had them 53 ps earlier than the clock step
+# and spread over 100 ps. Repair on the global route's clock tree therefore
+# buffered hold misses that the routed top does not have. The clock nets of
+# the snapshot are replaced by their placement estimate on M5, since a net
+# left out of a SPEF file that is read has no parasitics at all.
+proc time_global_route { name } {
+  set clocks [clock_nets]
+  set spef $::env(RESULTS_DIR)/$name.spef
+  set placed $::env(RESULTS_DIR)/${name}_clock.spef
+  estimate_parasitics -global_routing -spef_file $spef
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement -spef_file $placed
+  foreach corner $::env(CORNERS) {
+    set output [open [file rootname $spef]_$corner.spef.merged w]
+    set replaced 0
+    foreach { file wanted } [list [file rootname $spef]_$corner.spef 0 [file rootname $placed]_$corner.spef 1] {
+      set input [open $file]
+      set keep [expr { !$wanted }]
+      while { [gets $input line] >= 0 } {
+        if { [string match {\*D_NET *} $line] } {
+          set clock [dict exists $clocks [string map {\\ {}} [lindex [split $line] 1]]]
+          set keep [expr { $clock == $wanted }]
+          if { $clock && $wanted } {
+            incr replaced
+          }
+        }
+        if { $keep } {
+          puts $output $line
+        }
+        if { $line == "*END" } {
+          set keep [expr { !$wanted }]
+        }
+      }
+      close $input
+    }
+    close $output
+    read_spef -corner $corner [file rootname $spef]_$corner.spef.merged
+  }
+  utl::info FLW 976 "Global route timing: $replaced of [dict size $clocks] clock nets at the clock step's estimate in $name."
+}
+
 # Time the global route from a snapshot of its parasitics
 # With the global route's own estimate live, every repair step legalized the
 # whole top and rerouted it, about a minute a step. Read back as SPEF, the
 # estimate stays fixed while the cells change, as extracted wires do, and the
 # nets that the repair changes are estimated from placement.
 set_propagated_clock [all_clocks]
-set spef $::env(RESULTS_DIR)/5_1_grt_estimate.spef
-estimate_parasitics -global_routing -spef_file $spef
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [file rootname $spef]_$corner.spef
-}
+time_global_route 5_1_grt_estimate
 
 proc report_state { label } {
   utl::info FLW 975 [format "Global route repair %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses." \
@@ -66,6 +142,8 @@ write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
 # Time the new route and keep its guides for the detailed route
-estimate_parasitics -global_routing
+time_global_route 5_1_grt_rerouted
 report_state "rerouted"
+report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded
 write_guides $::env(RESULTS_DIR)/route.guide
