@@ -219,3 +219,13 @@ files made the run.
      - not routed
      - not measured
      - top-bank-reset
+   * - Top, clock nets at the clock step's estimate in the repair on the global route (a1d5f2d)
+     - ``coucal_pcl``
+     - GDS; sign-off run whole, drc in a run of its own
+     - -70.8 (est.)
+     - -5,681 (est.)
+     - -97.4 (est., fast)
+     - 0
+     - 0 (routing); drc: none beyond the stock rules
+     - 5,950 (cells outside the banks)
+     - top-clock-estimate

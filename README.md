@@ -11,16 +11,14 @@ partition `probe_bank`, each with four 256-word memories.
 ![Placed top level, north at the top: trie memories in two rows, four banks below](runs/coucal_pcl_place.png)
 
 **Not signed off.** The bank signs off whole (SIGNOFF PASS, runs/bank-repair-margin).
-The top of 5a291a5 is routed to GDS with no routing violation. Its sign-off
-run on the routed database, with drc run on its own, is open on setup and
-hold, slew, port register skew and clock-pin slew, and static drop
-(runs/top-leaf-balance). Its worst setup paths were reset distribution and the
-key register, which two RTL changes after the freeze address (d7a2b85 and
-65cb6f7, runs/rtl-freeze). The top rebuilt from them has been taken through
-global routing, where the reroute after 6,314 hold buffers left setup at
--506.0 ps on the router's estimate, and was not routed in detail
-(runs/top-bank-reset). The routed figures below are still those of 5a291a5.
-No routed ECO is in the flow yet. Open items stand in `signoff/pending`.
+The top, built from the RTL after its last two changes (d7a2b85 and 65cb6f7,
+runs/rtl-freeze) with the flow of a1d5f2d, is routed to GDS with no routing
+violation (runs/top-clock-estimate). Its sign-off run, with drc run on its
+own, is open on setup and hold, slew, port register skew and clock-pin slew,
+and static drop. Its worst setup and hold paths and its worst clock-pin slew
+run through register tree nets that cross a bank, where only M7 is open, and
+whose routed delay is far from the clock step's estimate (27 such nets). No
+routed ECO is in the flow yet. Open items stand in `signoff/pending`.
 
 The RTL was frozen at commit c27b1d3 (runs/rtl-freeze). At 54% utilization the
 bank's die is 136.512 x 88.560 um (core 134.784 x 84.240 um), and the top's
@@ -38,22 +36,21 @@ on the memories' typical-only timing views.
 |---|---|---|---|
 | Sustained lookups | at least 0.5 a cycle | 0.5 at depth 14; 0.5 at depths 8 and 14 (`make bench-depth`) | sign-off bench and CI, f294a93 |
 | Latency without contention | at most 28 cycles | 26 (eight tuples in one bank, and all 32) | sign-off bench, f294a93 |
-| BIST through the TAP | at most 25,000 cycles | 20,856 (bench, keys in flight first); 20,508 on the routed netlists of both levels, no macro failing | sign-off bench, f294a93; `scripts/bist_gates.sh`, top-leaf-balance, 5a291a5 |
+| BIST through the TAP | at most 25,000 cycles | 20,856 (bench, keys in flight first); 20,508 on the routed netlists of both levels, no macro failing | sign-off bench, f294a93; `scripts/bist_gates.sh`, top-clock-estimate, a1d5f2d |
 | Coverage, top and bank | 90% of lines and branches | top 99.2% and 99.5%; bank 100% and 100% | CI rehearsal, a32ff55 |
 | Mutants, top and bank | 85% of 30, 70% of 20 in control | top 100% and 90%; bank 93% and 95%; five survivors traced to their cells | CI rehearsal, a32ff55; mutant-survivors |
 | Four-state reset (Icarus) | no unknown control output | none | `scripts/reset_xcheck.sh` in the CI rehearsal, a32ff55 |
 | Bank cells | planned 20,000 | 9,539 logic cells, 14,952 placed after the tree and hold repair | bank-grid-and-hold, 3738c3c |
-| Top cells | planned 16,000 | 34,556 placed before the clock tree, then 1,307 leaf delay buffers and 3,950 hold buffers at the clock step and 6,314 hold buffers after global routing; over the plan (the tracker's 32 merge entries) | `make top-check` and the flow logs, top-bank-reset, e4084c4 and c98c1fa |
+| Top cells | planned 16,000 | 34,556 placed before the clock tree, then 1,307 leaf delay buffers and 3,950 hold buffers at the clock step and 140 hold buffers after global routing; 42,017 placed cells routed; over the plan (the tracker's 32 merge entries) | `make top-check`, e4084c4; top-clock-estimate, a1d5f2d |
 | Bank setup, slow / fast | 0 ps | +6.6 / +217.1 ps (est.) | sign-off, bank-repair-margin, 02ac1dc |
 | Bank hold, slow / fast | 0 ps | +28.7 / +9.1 ps (est.) | sign-off, bank-repair-margin, 02ac1dc |
 | Bank flat timing | 0 ps in four modes | met in every mode at both corners | `scripts/flat_timing.sh`, bank-repair-margin, 02ac1dc |
-| Top flat timing, routed | 0 ps in four modes | setup -390.4 ps (func, slow, the merged bank reset register), hold -25.5 ps (fast) | `scripts/flat_timing.sh`, top-leaf-balance, 5a291a5 |
+| Top flat timing, routed | 0 ps in four modes | setup -94.1 ps (func, slow, a lockup latch into a bank's scan input), hold -100.8 ps (fast) | `scripts/flat_timing.sh`, top-clock-estimate, a1d5f2d |
 | Port register skew, bank | 5% of the period (41.7 ps) | 32.4 ps slow, 18.8 ps fast | `scripts/flat_timing.sh`, bank-repair-margin, 02ac1dc |
-| Port register skew, top (flat) | 5% of the period (41.7 ps) | 50.8 ps slow, 46.1 ps fast on clk (33 of 252 port registers over); s_axi_aclk 7.3 ps | `scripts/flat_timing.sh`, top-leaf-balance, 5a291a5 |
+| Port register skew, top (flat) | 5% of the period (41.7 ps) | 98.1 ps slow, 96.9 ps fast on clk (199 of 252 port registers over at the slow corner); s_axi_aclk 12.1 ps | `scripts/flat_timing.sh`, top-clock-estimate, a1d5f2d |
 | Top setup at placement | no worse than -42 ps | +7.3 ps (est.) | top-bank-reset, e4084c4 |
-| Top setup after the clock tree | 0 ps | -131.5 ps (TNS -9,661 ps) on placement parasitics with the clock wires on M5, after leaf balance and hold repair | top-leaf-balance, 5a291a5 |
-| Top hold after the clock tree | 0 ps | +9.3 ps after 2,924 hold buffers | top-leaf-balance, 5a291a5 |
-| Top setup and hold, routed | 0 ps | setup -222.6 ps (slow, 657 endpoints, the merged bank reset register), hold -20.3 ps (fast, 199 endpoints), after the repair on the global route (est.) | sign-off run without drc, top-leaf-balance, 5a291a5 |
+| Top setup and hold at global routing | 0 ps | setup -32.4 ps, hold +3.4 ps after repair and reroute, with 9 slew misses (global route estimate, clock nets at the clock step's estimate) | top-clock-estimate, a1d5f2d |
+| Top setup and hold, routed | 0 ps | setup -70.8 ps (slow, 444 endpoints, a lockup latch into a bank's scan input, the tracker's merge at -46 ps), hold -97.4 ps (fast, 635 endpoints) (est.) | sign-off run without drc, top-clock-estimate, a1d5f2d |
 | Bank utilization | 54% | 54.0% at the floorplan, 57.7% routed | bank-sizing, bank-repair-margin |
 | Outline at 54% | | bank die 136.512 x 88.560 um (core 134.784 x 84.240); top die 157.950 x 739.530 um | bank-sizing, top-channel-stages |
 | RTL freeze | declared, with the outline | frozen at c27b1d3 | rtl-freeze |
@@ -61,11 +58,11 @@ on the memories' typical-only timing views.
 | Strip outline | about 5:1 | 4.68:1 | `make top-check`, e4084c4 |
 | Pin sides | key west, result east, northern third; rest north | met at both levels | `make top-check`, 3c87797; `make bank-check` in the CI rehearsal, f294a93 |
 | SLVT share | at most 32% at each level | bank 18.3% synthesised; top 17.2% placed | bank-first-synthesis; `make top-check`, e4084c4 |
-| Scan chains | 16, within eight flops | 16 chains of 1,163 to 1,167 flops shift through the routed netlists of both levels (18,624 flops, 74 lockup latches at the top, 16 in each bank) | `scripts/scan_shift.sh`, top-leaf-balance, 5a291a5; `make top-check`, 5a291a5 |
-| Static drop at 1.25 times the stated load | 0.75% bank, 2.25% top, 3% in all | bank 0.41% VDD, 0.53% VSS; top 1.49% VDD, 1.68% VSS; 1.90% and 2.21% in all | `scripts/ir_load.sh`, top-leaf-balance, 5a291a5 |
-| Static drop on the workload (sign-off) | 0.6% bank, 1.8% top | bank 0.33% VDD, 0.42% VSS; top VDD 2.06%, VSS 2.99%, worst at the centre node of a bank (every bank alike) | bank-repair-margin, 02ac1dc; top-leaf-balance, 5a291a5 |
-| DRC, LVS, routing | clean | bank clean; top global route without overflow, no violation after detailed routing, LVS traced clean, drc with no marker beyond the stock rules (237 of 1,184 windows, 169,779 markers in the 19 stock rules) | bank-repair-margin; drc run of its own, top-leaf-balance, 5a291a5 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top run on its routed database (drc in a run of its own, every rule item passing), open on slack, clocks, electrical and ir | bank-repair-margin, 02ac1dc; top-leaf-balance, 5a291a5 |
+| Scan chains | 16, within eight flops | 16 chains of 1,164 to 1,167 flops shift through the routed netlists of both levels (18,633 flops, 73 lockup latches at the top, 16 in each bank) | `scripts/scan_shift.sh`, top-clock-estimate, a1d5f2d; `make top-check`, e4084c4 |
+| Static drop at 1.25 times the stated load | 0.75% bank, 2.25% top, 3% in all | bank 0.41% VDD, 0.53% VSS; top 1.67% VDD, 1.68% VSS; 2.09% and 2.20% in all | `scripts/ir_load.sh`, top-clock-estimate, a1d5f2d |
+| Static drop on the workload (sign-off) | 0.6% bank, 1.8% top | bank 0.33% VDD, 0.42% VSS; top VDD 2.06%, VSS 2.98%, worst at the centre node of a bank (every bank alike) | bank-repair-margin, 02ac1dc; top-clock-estimate, a1d5f2d |
+| DRC, LVS, routing | clean | bank clean; top global route without overflow, no violation after detailed routing, LVS traced clean, drc with no marker beyond the stock rules (237 of 1,184 windows, 167,846 markers in the 19 stock rules) | bank-repair-margin; sign-off and drc run of its own, top-clock-estimate, a1d5f2d |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS (again on the same GDS with the RTL of a1d5f2d); top run on its routed database (drc and levels in runs of their own, both passing), open on slack, clocks, electrical and ir | bank-repair-margin, 02ac1dc; top-clock-estimate, a1d5f2d |
 
 The specification's clock-path slew limit is not set in the constraints
 (no `set_max_transition -clock_path`), so no clock-slew script is run. The
