@@ -221,7 +221,7 @@ files made the run.
      - top-bank-reset
    * - Top, clock nets at the clock step's estimate in the repair on the global route (a1d5f2d)
      - ``coucal_pcl``
-     - GDS; sign-off run whole, drc in a run of its own
+     - GDS; sign-off run whole (SIGNOFF OPEN)
      - -70.8 (est.)
      - -5,681 (est.)
      - -97.4 (est., fast)

@@ -158,6 +158,14 @@ top then passed in a run of its own (``--only levels``). The drc run passed
 3 of 3 items in 53 minutes, on 237 of the die's 1,184 windows, with 167,846
 markers in the 19 rules that stock blocks break too and none in any other.
 
+A whole run of the command on the same database (8 cores, ``--record``, 50
+minutes) then gave the same figures in every item, with ``drc`` and
+``levels`` passing:
+
+.. code-block:: text
+
+   SIGNOFF OPEN coucal_pcl (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
 Clock nets across the banks
 ---------------------------
 
@@ -214,11 +222,39 @@ half cycle, with the latch's clock through ``wire18617``. Flat port register
 skew is larger than the sign-off command's, since it counts the bank's
 registers into the mean.
 
+Routed ECO trial
+----------------
+
+A trial ECO, not in the flow, was run on a copy of this routed database with
+the sign-off parasitics of both corners (12 threads). It upsized the drivers
+of nets over the slew limit, ran ``repair_design`` and ``repair_timing -hold``
+at a 5 ps margin, legalized only the new and resized cells, destroyed the
+wires of every net on them, and routed those nets again:
+
+.. code-block:: text
+
+   ECO: Start: setup -70.8 ps (445 endpoints), hold -97.4 ps (699 endpoints), 35 slew misses
+   ECO: 32 nets over the slew limit, 21 drivers upsized.
+   Inserted 2846 hold buffers.
+   ECO: Edited, new wires not extracted: setup -70.8 ps, hold 5.0 ps, 14 slew misses
+   ECO: 2868 cells new, resized or moved, 5002 nets to reroute.
+   violations by iteration: 11594 (27 minutes), 1906 (25 minutes)
+
+The kernel stopped the detailed route for lack of memory in its third
+iteration (27.5 GB resident), while the whole sign-off run of this database
+ran beside it. The trial gave no routed result, and its hold and slew
+figures are before routing.
+
 What was not done
 -----------------
 
-No routed ECO was applied to this database, so the hold misses, the 35 slew
-misses and the clock nets across the banks stand as routed. The half-cycle
-path from a lockup latch into a bank's scan input is timed in the functional
-modes, because the bank's view has no scan-enable condition; no exception was
+No routed ECO is in the flow, so the hold misses, the 35 slew misses and the
+clock nets across the banks stand as routed. The half-cycle path from a
+lockup latch into a bank's scan input is timed in the functional modes,
+because the bank's view has no scan-enable condition. No exception was
 written for it, since none has a proof yet.
+
+The next clock step should keep the register tree's leaf nets and long-wire
+buffers from spanning a bank, so that each channel and the northern logic
+are clocked from buffers on their own side, and the hold repair on the
+global route then meets a clock that the routed top keeps.

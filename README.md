@@ -13,9 +13,9 @@ partition `probe_bank`, each with four 256-word memories.
 **Not signed off.** The bank signs off whole (SIGNOFF PASS, runs/bank-repair-margin).
 The top, built from the RTL after its last two changes (d7a2b85 and 65cb6f7,
 runs/rtl-freeze) with the flow of a1d5f2d, is routed to GDS with no routing
-violation (runs/top-clock-estimate). Its sign-off run, with drc run on its
-own, is open on setup and hold, slew, port register skew and clock-pin slew,
-and static drop. Its worst setup and hold paths and its worst clock-pin slew
+violation (runs/top-clock-estimate). Its whole sign-off run gives SIGNOFF
+OPEN, with setup and hold, slew, port register skew and clock-pin slew, and
+static drop open. Its worst setup and hold paths and its worst clock-pin slew
 run through register tree nets that cross a bank, where only M7 is open, and
 whose routed delay is far from the clock step's estimate (27 such nets). No
 routed ECO is in the flow yet. Open items stand in `signoff/pending`.
@@ -61,8 +61,8 @@ on the memories' typical-only timing views.
 | Scan chains | 16, within eight flops | 16 chains of 1,164 to 1,167 flops shift through the routed netlists of both levels (18,633 flops, 73 lockup latches at the top, 16 in each bank) | `scripts/scan_shift.sh`, top-clock-estimate, a1d5f2d; `make top-check`, e4084c4 |
 | Static drop at 1.25 times the stated load | 0.75% bank, 2.25% top, 3% in all | bank 0.41% VDD, 0.53% VSS; top 1.67% VDD, 1.68% VSS; 2.09% and 2.20% in all | `scripts/ir_load.sh`, top-clock-estimate, a1d5f2d |
 | Static drop on the workload (sign-off) | 0.6% bank, 1.8% top | bank 0.33% VDD, 0.42% VSS; top VDD 2.06%, VSS 2.98%, worst at the centre node of a bank (every bank alike) | bank-repair-margin, 02ac1dc; top-clock-estimate, a1d5f2d |
-| DRC, LVS, routing | clean | bank clean; top global route without overflow, no violation after detailed routing, LVS traced clean, drc with no marker beyond the stock rules (237 of 1,184 windows, 167,846 markers in the 19 stock rules) | bank-repair-margin; sign-off and drc run of its own, top-clock-estimate, a1d5f2d |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS (again on the same GDS with the RTL of a1d5f2d); top run on its routed database (drc and levels in runs of their own, both passing), open on slack, clocks, electrical and ir | bank-repair-margin, 02ac1dc; top-clock-estimate, a1d5f2d |
+| DRC, LVS, routing | clean | bank clean; top global route without overflow, no violation after detailed routing, LVS traced clean, drc with no marker beyond the stock rules (237 of 1,184 windows, 167,846 markers in the 19 stock rules) | bank-repair-margin; whole sign-off run, top-clock-estimate, a1d5f2d |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS (again on the same GDS with the RTL of a1d5f2d); top SIGNOFF OPEN in a whole run on its routed database (25 passed; open: slack, clocks, electrical and ir) | bank-repair-margin, 02ac1dc; top-clock-estimate, a1d5f2d |
 
 The specification's clock-path slew limit is not set in the constraints
 (no `set_max_transition -clock_path`), so no clock-slew script is run. The
