@@ -194,8 +194,32 @@ A search of the routed database found 27 clock nets whose pins lie on both
 sides of a bank: 14 nets of the long-wire buffers, 7 tree nets (the root net
 ``clk_regs`` among them), 4 leaf nets with 8 to 10 registers each, and 2
 nets of the tap to ``u_bank3``, which cross banks by design. The clock step
-estimates each of them as a straight wire on M5. How many of the 635 hold
-misses lie behind them was not counted.
+estimates each of them as a straight wire on M5.
+
+To see how many misses they explain, the hold misses were listed in an
+OpenROAD session of this database with the sign-off parasitics and the
+``func`` constraints (657 endpoints at the fast corner, where the command
+counted 635). Leaving out the six nets that every register shares (the root
+and upper tree nets, the clock port's long-wire buffer and the tap nets), 21
+crossing nets remain, and 683 of the 5,890 registers are clocked through one
+of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold misses
+     - Endpoints
+     - Captured through a crossing net
+   * - Fast corner
+     - 657
+     - 276
+   * - Slow corner
+     - 78
+     - 54
+
+The crossing nets hold 12% of the registers and 42% of the fast-corner
+misses, so they are one cause but not the only one. The other 381 were not
+sorted.
 
 The project's own checks
 ------------------------
