@@ -59,14 +59,20 @@ proc mean_arrival { pins } {
 
 # Insert delay buffers ahead of one clock pin until the pins behind it reach
 # the target, as many at a time as the last buffer's delay says are missing
+# Rounding to the nearest count stops short of a gap under half a buffer.
+# Padding a 12 ps gap with one buffer of about 40 ps had left trie memories
+# up to 33 ps late.
 proc pad_clock { load_pin pins target prefix } {
   lassign [[sta::sta_to_db_pin [get_pins $load_pin]] getAvgXY] found x y
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   set arrival [mean_arrival $pins]
   set step 30.0
   set inserted 0
-  while { $arrival < $target - 10.0 && $inserted < 40 } {
-    set count [expr { max(1, int(($target - $arrival) / $step)) }]
+  while { $inserted < 40 } {
+    set count [expr { int(round(($target - $arrival) / $step)) }]
+    if { $count < 1 } {
+      break
+    }
     for { set index 0 } { $index < $count } { incr index } {
       insert_buffer -buffer_cell $::setup(delay_buffer) -load_pins [get_pins $load_pin] \
         -location $location -buffer_name ${prefix}_$inserted -net_name ${prefix}_net_$inserted
@@ -80,55 +86,25 @@ proc pad_clock { load_pin pins target prefix } {
   return [list $inserted $arrival]
 }
 
-# Repeat the clock from a source net to a macro's clock pin, with a buffer
-# every tap_spacing um along the way and the last one beside the pin
-# At 60 um a stage took about 48 ps, and the taps to u_bank2 and u_bank3 came
-# 73 and 83 ps late even from the root. At 100 um every bank was clocked
-# within 5 ps of its target.
-set ::tap_spacing 100.0
+# Repeat the clock from a source net to a macro's clock pin along a route
+# that keeps off the banks
 set ::tap_stage_delay 50.0
 proc tap_prefix { name } {
   return "macro_clock_tap_[string map {\\ {} [ _ ] {} . _} $name]"
 }
 
-proc build_tap { name source } {
-  set block [ord::get_db_block]
-  set iterm [[$block findInst $name] findITerm clk]
-  lassign [$iterm getAvgXY] found pin_x pin_y
+proc tap_route { name source } {
+  lassign [[[[ord::get_db_block] findInst $name] findITerm clk] getAvgXY] found pin_x pin_y
   lassign [[[$source getFirstOutput] getInst] getLocation] from_x from_y
-  set rise [expr { $pin_y - $from_y }]
-  set run [expr { $pin_x - $from_x }]
-  set length [expr { abs($rise) + abs($run) }]
-  set stages [expr { max(1, int(ceil($length / [ord::microns_to_dbu $::tap_spacing]))) }]
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-  set prefix [tap_prefix $name]
-  set insts {}
-  set nets {}
-  set net $source
-  for { set stage 1 } { $stage <= $stages } { incr stage } {
+  return [clock_route [list $from_x $from_y] [list $pin_x $pin_y]]
+}
 
-    # Go north or south first, then across
-    set walked [expr { $length * $stage / $stages }]
-    if { $walked <= abs($rise) } {
-      set x $from_x
-      set y [expr { $from_y + ($rise < 0 ? -$walked : $walked) }]
-    } else {
-      set x [expr { $from_x + ($run < 0 ? -1 : 1) * ($walked - abs($rise)) }]
-      set y $pin_y
-    }
-    set buffer [odb::dbInst_create $block $master ${prefix}_$stage]
-    $buffer setLocation [expr { int($x) }] [expr { int($y) }]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block ${prefix}_net_$stage]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    lappend insts $buffer
-    lappend nets $net
-  }
+proc build_tap { name source } {
+  set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
+  set tap [buffer_route $source [tap_route $name $source] $::clock_route_spacing [tap_prefix $name]]
   $iterm disconnect
-  $iterm connect $net
-  return [list $insts $nets]
+  $iterm connect [lindex $tap 1 end]
+  return $tap
 }
 
 proc remove_tap { name tap } {
@@ -157,7 +133,7 @@ proc hang_macro { name root_name target } {
   set best "NULL"
   set best_distance 1e18
   foreach net [$block getNets] {
-    if { ![regexp "^clknet_leaf_\\d+_${root_name}(_regs)?\$" [$net getName]] } {
+    if { ![regexp "^clknet_leaf_\\d+_(${root_name}(_regs)?|clock_channel_\\d+)\$" [$net getName]] } {
       continue
     }
     lassign [[[$net getFirstOutput] getInst] getLocation] x y
@@ -181,9 +157,7 @@ proc hang_macro { name root_name target } {
       break
     }
     set driver_inst [$driver getInst]
-    lassign [$driver_inst getLocation] x y
-    set stages [expr { max(1, int(ceil((abs($x - $pin_x) + abs($y - $pin_y)) / \
-      [ord::microns_to_dbu $::tap_spacing]))) }]
+    set stages [llength [route_stops [tap_route $name $net] $::clock_route_spacing]]
     set driver_name "[$driver_inst getName]/[[$driver getMTerm] getName]"
     lappend chain [list $net [expr { [get_property [get_pins $driver_name] arrival_max_rise] + $::tap_stage_delay * $stages }]]
     set input [$driver_inst findITerm A]
@@ -249,7 +223,7 @@ proc memory_latency { clock name } {
 proc leaf_arrivals {} {
   set result {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { ![string match clkbuf_leaf_*_clk_regs [$inst getName]] } {
+    if { ![regexp {^clkbuf_leaf_\d+_(clk_regs|clock_channel_\d+)$} [$inst getName]] } {
       continue
     }
     set pins {}
@@ -264,6 +238,25 @@ proc leaf_arrivals {} {
   }
   return $result
 }
+
+# Delay each lower channel's tree to the mean of the registers north of the banks
+# The tree builder's latency balancing brought the channels to within 23 ps
+# of the north in the first run. A channel that is still early gets delay
+# buffers at the head of its chain, in the corner above u_bank0.
+set core [$block getCoreArea]
+set north_box [list [$core xMin] [[[$block findInst [lindex $::setup(banks) 0]] getBBox] yMax] \
+  [$core xMax] [$core yMax]]
+set north_latency [mean_latency clk $north_box]
+foreach entry $::channel_registers {
+  lassign $entry channel head names
+  set pins [lmap name $names { get_pins $name }]
+  set before [mean_arrival $pins]
+  lassign [pad_clock [$head getName]/A $pins $north_latency clock_channel_${channel}_delay] inserted arrival
+  utl::info FLW 967 [format "Channel %d: %d registers from %.1f to %.1f ps, north %.1f ps, %d delay buffers." \
+    $channel [llength $pins] $before $arrival $north_latency $inserted]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Delay the early leaves to the late ones
 # The tree builder left the leaves of the strip up to 125 ps apart at the
