@@ -99,11 +99,6 @@ proc report_state { label } {
 }
 report_state "start"
 
-# Note every cell's master before the edits
-foreach inst [$block getInsts] {
-  set master_before([$inst getName]) [[$inst getMaster] getName]
-}
-
 # Repair slew, then setup, then hold, with the router following each change
 # Setup repair is bounded, because each pass times the whole top. The margins
 # cover the step from the global route's estimate to the extracted wires. With
@@ -111,39 +106,55 @@ foreach inst [$block getInsts] {
 # 40% over the slew limit and setup misses of 20 to 70 ps in the tracker. The
 # hold margin stays at 10 ps. At 25 ps it took 8,804 hold buffers, and the
 # incremental route after them had not finished in 45 minutes.
-set slew_margin 35
-set setup_margin 20
-set setup_passes 20
-set hold_margin 10
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $::env(CAP_MARGIN)
-report_state "after repair_design"
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes $setup_passes
-report_state "after setup repair"
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-report_state "after hold repair"
+set ::slew_margin 35
+set ::setup_margin 20
+set ::setup_passes 20
+set ::hold_margin 10
+proc repair_route { round } {
+  set block [ord::get_db_block]
 
-# Legalize only the new and resized cells, and reroute the nets that changed
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [info exists master_before($name)] && $master_before($name) == [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  # Note every cell's master before the edits
+  foreach inst [$block getInsts] {
+    set master_before([$inst getName]) [[$inst getMaster] getName]
   }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
-# Time the new route and keep its guides for the detailed route
-time_global_route 5_1_grt_rerouted
-report_state "rerouted"
+  global_route -start_incremental
+  repair_design -slew_margin $::slew_margin -cap_margin $::env(CAP_MARGIN)
+  report_state "$round after repair_design"
+  repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -max_passes $::setup_passes
+  report_state "$round after setup repair"
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 20
+  report_state "$round after hold repair"
+
+  # Legalize only the new and resized cells, and reroute the nets that changed
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [info exists master_before($name)] && $master_before($name) == [[$inst getMaster] getName]
+         && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  write_db $::env(RESULTS_DIR)/5_1_grt_repaired_$round.odb
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
+
+  # Time the new route
+  time_global_route 5_1_grt_rerouted_$round
+  report_state "$round rerouted"
+}
+
+# Repair twice, the second time on the route that the first one left
+# After one round, setup fell from -1.2 to -51.9 ps on the new route, on long
+# paths between the channels and the AXI target whose new buffers had been
+# timed with wires estimated from placement.
+repair_route first
+repair_route second
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded
 write_guides $::env(RESULTS_DIR)/route.guide
