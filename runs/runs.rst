@@ -229,3 +229,13 @@ files made the run.
      - 0 (routing); drc: none beyond the stock rules
      - 5,950 (cells outside the banks)
      - top-clock-estimate
+   * - Top, a clock tree for each channel below the first bank and a second repair round on the global route (7cf8de9)
+     - ``coucal_pcl``
+     - GDS; sign-off run whole (SIGNOFF OPEN)
+     - -38.8 (est.)
+     - -3,917 (est.)
+     - -24.7 (est., typical, shift)
+     - 0
+     - 0 (routing); drc: none beyond the stock rules
+     - 5,685 (cells outside the banks)
+     - top-channel-clocks
