@@ -38,9 +38,8 @@ The clock taps of the memories and banks now follow the same rule. A tap
 whose straight run would pass over a bank goes along the channel above
 ``u_bank0`` to the column, down it and along the channel of its bank, with a
 buffer at each end of its run down the column, so that no net of a tap spans
-a bank. The register tree
-leaves of the channels are padded like those of the north, and the delay
-padding rounds to the nearest whole buffer.
+a bank. The register tree leaves of the channels are padded like those of the
+north, and the delay padding rounds to the nearest whole buffer.
 
 Results at the clock step
 -------------------------
@@ -73,8 +72,9 @@ Results at the clock step
      - 27 (routed)
      - 0 of 1,067
 
-The hold misses before repair are mostly scan paths from a register's output
-straight into the next register's scan input, and they are unchanged in kind.
+The worst hold misses before repair were a scan input
+(``u_reset.u_axi_sync.stage1``) and AXI data inputs
+(``u_axi.write_address[13]``). They were not sorted further.
 
 Global route
 ------------
@@ -200,9 +200,10 @@ clock edge.
 
 The worst setup path is the tracker's merge, about 800 ps of logic from
 ``u_tracker.slot_lookup[6]``, whose register is clocked at 681 ps while the
-capture register is clocked at 598 ps. The clock step had padded both leaves
-to within a few picoseconds of 694 ps, so the routed clock still departs from
-the clock step's estimate by tens of picoseconds inside the north.
+capture register is clocked at 598 ps. After padding, the clock step had put
+every register tree leaf between 684.6 and 713.8 ps, so the routed clock
+still departs from the clock step's estimate by tens of picoseconds inside
+the north.
 
 The worst hold paths at the fast corner run from the channel stages into a
 bank's probe inputs, whose Liberty view asks for 113 ps of hold after the
@@ -218,8 +219,8 @@ registers.
 The project's own checks
 ------------------------
 
-On the routed netlists and sign-off parasitics of this database (the first
-whole run's exports, which the second run repeats):
+On the routed netlists and sign-off parasitics of this database, as the
+first whole run exported them:
 
 .. list-table::
    :header-rows: 1
@@ -242,4 +243,5 @@ No routed ECO is in the flow, so the hold, slew and setup misses stand as
 routed. The clock step, the global route and the final step ran at 8 threads
 and the detailed route at 14, so the stages repeat exactly only at those
 counts. The typical corner and the shift-mode misses were not traced
-further than the lines above.
+further than the lines above. ``make top-check`` was not run again, since
+the placement is that of a1d5f2d.
