@@ -1,5 +1,7 @@
 # Physical flow
 
+# Thread counts are pinned per level and for detailed routing, since a stage
+# repeats exactly only at the count that it ran at
 FLOW_CORES   ?= 4
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
@@ -14,7 +16,7 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1) \
 	FLOW_VARIANT=$(2) \
-	NUM_CORES=$(FLOW_CORES) \
+	NUM_CORES=$(or $($(1)_CORES),$(FLOW_CORES)) \
 	PROJECT_ROOT=$(CURDIR) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	SDC_FILE=$(CURDIR)/build/$(1)/flow.sdc \
@@ -98,7 +100,8 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
 	@echo "flow: $(1) detailed route, antennas and fill cells"
-	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$($(1)_ORFS) NUM_CORES=$$(or $$($(1)_ROUTE_CORES),$$($(1)_CORES),$(FLOW_CORES)) \
+		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # A level with a routed ECO starts the final report from the ECO's result
 $(1)_FINAL_INPUT ?= 5_route.odb

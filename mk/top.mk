@@ -8,6 +8,11 @@ coucal_pcl_SOURCES := $(CURDIR)/rtl/coucal_pkg.sv \
 	$(probe_bank_VIEWS)/probe_bank.lef
 coucal_pcl_ORFS_ARGS = BANK_VIEWS=$(probe_bank_VIEWS)
 
+# Top threads: 8 up to global routing, 14 in detailed routing, which needs
+# about 27 GB at that count
+coucal_pcl_CORES ?= 8
+coucal_pcl_ROUTE_CORES ?= 14
+
 coucal_pcl_FINAL_INPUT := 5_4_eco.odb
 coucal_pcl_FINAL_STEPS := do-6_final.sdc do-6_report
 

@@ -22,17 +22,59 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Extract the routed wires and read them at every corner
-# Nets that an earlier ECO step made have no wires yet, and are timed without
-# wire load until the route step.
-proc eco_extract { name } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+# Nets of every cell that the ECO added, resized or moved
+proc eco_touched_nets { block } {
+  set original [dict create]
+  set stream [open $::env(RESULTS_DIR)/5_4_eco_cells.txt]
+  while { [gets $stream line] >= 0 } {
+    dict set original [lindex $line 0] [lrange $line 1 end]
   }
+  close $stream
+  set ::eco_changed 0
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $original $name]
+         && [dict get $original $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+      continue
+    }
+    incr ::eco_changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  return $touched
+}
+
+# Drop every signal wire
+proc eco_remove_wires { block } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# Time the routed extraction, with estimates on the nets that the ECO changed
+# The repair works on a copy without signal wires. On a routed database,
+# repair_timing estimates every net it changes with the incremental global
+# router, and that stopped with RSZ-0074 on a net whose resized driver had
+# left the net's guides. Unchanged nets keep the routed extraction of the
+# top before the ECO, and the route step routes the whole top again.
+proc eco_parasitics { block } {
+  eco_remove_wires $block
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -increment -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
+  }
+  set touched [eco_touched_nets $block]
+  dict for {name net} $touched {
+    est::estimate_parasitic_net [sta::find_net $name]
+  }
+  eco_note "$::env(ECO_MODE): [dict size $touched] nets of $::eco_changed changed cells estimated from placement."
 }
 
 # Read a sign-off mode's constraints, with the trees built
@@ -60,6 +102,26 @@ proc eco_cells {} {
   return $cells
 }
 
+# Legalize only the new and resized cells
+proc eco_legalize { block before } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set status [$inst getPlacementStatus]
+    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName]
+         && $status != "LOCKED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked [list $inst $status]
+    }
+  }
+  detailed_placement
+  foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+  check_placement
+}
+
 # Time one mode on the routed result
 if { $step == "report" } {
   set mode $::env(ECO_MODE)
@@ -83,79 +145,17 @@ if { $step == "repair" } {
       puts $stream [list $name {*}$cell]
     }
     close $stream
+
+    # Extract the routed top once
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $results/5_4_eco_routed.spef
   }
-  eco_extract 5_4_eco_$mode
+  remove_fillers
+  eco_parasitics $block
   eco_mode $mode
   eco_state "$mode, start"
   set before [eco_cells]
-  remove_fillers
-
-  # Follow the edits in the global route
-  # The router loads the route guides kept in the database and routes again
-  # only the nets that the edits change, so the detailed router sees new
-  # guides for those nets alone.
-  source $::env(TOP_FLOW_DIR)/global_route.tcl
-  global_route -start_incremental
-
-  # Upsize the driver of each net over the slew limit
-  # A resized driver keeps its net's extracted wire, so the timing stays
-  # exact. A net split by a new buffer keeps its old extraction until the
-  # route step, and repair_design left 7 of 9 misses on the routed top that
-  # way. A size is kept only if it clears the net's misses.
-  set slew_report $::env(REPORTS_DIR)/5_4_eco_${mode}_slew_start.rpt
-  report_check_types -max_slew -violators > $slew_report
-  set slew_nets [dict create]
-  set stream [open $slew_report]
-  while { [gets $stream line] >= 0 } {
-    if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name] } {
-      set pin [sta::find_pin $pin_name]
-      if { $pin != "NULL" } {
-        dict incr slew_nets [get_full_name [get_nets -of_objects $pin]]
-      }
-    }
-  }
-  close $stream
-  set resized 0
-  dict for {net_name misses} $slew_nets {
-    set driver [get_cells -quiet -of_objects [lindex [sta::net_driver_pins [sta::find_net $net_name]] 0]]
-    if { $driver == "" } {
-      continue
-    }
-    set master [get_property $driver ref_name]
-    if { ![regexp {^(BUF|INV)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $master -> family drive vt] } {
-      continue
-    }
-    set sizes {}
-    foreach lib [[ord::get_db] getLibs] {
-      foreach candidate [$lib getMasters] {
-        set name [$candidate getName]
-        set barred 0
-        foreach pattern $::env(DONT_USE_CELLS) {
-          if { [string match $pattern $name] } {
-            set barred 1
-          }
-        }
-        if { [regexp "^${family}x(\[0-9\]+)f?_${vt}\$" $name -> size] && $size > $drive && !$barred } {
-          lappend sizes [list $size $name]
-        }
-      }
-    }
-    set count [sta::max_slew_violation_count]
-    set kept $master
-    foreach size [lsort -integer -index 0 $sizes] {
-      replace_cell $driver [lindex $size 1]
-      if { [sta::max_slew_violation_count] <= $count - $misses } {
-        set kept [lindex $size 1]
-        break
-      }
-    }
-    if { $kept == $master } {
-      replace_cell $driver $master
-    } else {
-      incr resized
-    }
-  }
-  eco_note "$mode: [dict size $slew_nets] nets over the slew limit, $resized drivers upsized."
 
   # Repair slew, capacitance, setup and hold
   # Setup in the test modes is repaired too, since shift times the scan
@@ -166,24 +166,7 @@ if { $step == "repair" } {
   repair_timing -hold -hold_margin 4 -max_buffer_percent 5 -verbose
   eco_state "$mode, edited, new wires not routed"
 
-  # Legalize only the new and resized cells
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set status [$inst getPlacementStatus]
-    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName]
-         && $status != "LOCKED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked [list $inst $status]
-    }
-  }
-  detailed_placement
-  foreach entry $locked {
-    lassign $entry inst status
-    $inst setPlacementStatus $status
-  }
-  check_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$mode.rpt
+  eco_legalize $block $before
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -197,43 +180,87 @@ if { $step == "repair" } {
 }
 
 # Route step: count what the repair steps changed
-set original [dict create]
-set stream [open $results/5_4_eco_cells.txt]
+set touched [eco_touched_nets $block]
+eco_note "Route: $::eco_changed cells new, resized or moved, [dict size $touched] nets changed."
+
+# Upsize the driver of each net over the slew limit
+# A net between two channels has no repeater beside a bank, and where M7
+# over the bank is full it is routed round the bank on the lower layers
+# (about 6 kohm). Ten such nets stayed over the slew limit at the slow
+# corner through every repair step, although repair_design reported them
+# repaired. A size is kept only if it clears the net's misses.
+eco_parasitics $block
+eco_mode func
+set before [eco_cells]
+set slew_report $::env(REPORTS_DIR)/5_4_eco_slew_start.rpt
+report_check_types -max_slew -violators > $slew_report
+set slew_nets [dict create]
+set stream [open $slew_report]
 while { [gets $stream line] >= 0 } {
-  dict set original [lindex $line 0] [lrange $line 1 end]
-}
-close $stream
-set changed 0
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if { [dict exists $original $name] && [dict get $original $name] == [list $master {*}[$inst getLocation]] } {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
+  if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name] } {
+    set pin [sta::find_pin $pin_name]
+    if { $pin != "NULL" } {
+      dict incr slew_nets [get_full_name [get_nets -of_objects $pin]]
     }
   }
 }
-eco_note "Route: $changed cells new, resized or moved, [dict size $touched] nets changed."
-
-# Drop every signal wire and route the top again along its guides
-# Guided nets that kept their wires were routed again over them, and with
-# guides on the changed nets alone the detailed router still reported 767,000
-# violations at 30% of its first pass. The guides of the unchanged nets are
-# those of the global route step, and the repair steps routed the changed
-# nets again incrementally.
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+close $stream
+set resized 0
+dict for {net_name misses} $slew_nets {
+  set driver [get_cells -quiet -of_objects [lindex [sta::net_driver_pins [sta::find_net $net_name]] 0]]
+  if { $driver == "" } {
+    continue
+  }
+  set master [get_property $driver ref_name]
+  if { ![regexp {^(BUF|INV)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} $master -> family drive vt] } {
+    continue
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if { [string match $pattern $name] } {
+          set barred 1
+        }
+      }
+      if { [regexp "^${family}x(\[0-9\]+)f?_${vt}\$" $name -> size] && $size > $drive && !$barred } {
+        lappend sizes [list $size $name]
+      }
+    }
+  }
+  set count [sta::max_slew_violation_count]
+  set kept $master
+  foreach size [lsort -integer -index 0 $sizes] {
+    replace_cell $driver [lindex $size 1]
+    if { [sta::max_slew_violation_count] <= $count - $misses } {
+      set kept [lindex $size 1]
+      break
+    }
+  }
+  if { $kept == $master } {
+    replace_cell $driver $master
+  } else {
+    incr resized
   }
 }
+eco_note "Route: [dict size $slew_nets] nets over the slew limit, $resized drivers upsized."
 
-# Route every net along its guide
+eco_legalize $block $before
+
+# Route the whole top again
+# The repair steps dropped the signal wires, and the guides of the changed
+# nets are stale. With guides on the changed nets alone, the detailed router
+# laid guided nets over kept wires and reported 767,000 violations at 30% of
+# its first pass, so every net is routed again, as in the route stage.
+eco_remove_wires $block
+source $::env(TOP_FLOW_DIR)/global_route.tcl
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+  -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+
+# Route every net along its new guide
 source $::env(TOP_FLOW_DIR)/detail_route.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]

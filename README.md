@@ -105,5 +105,8 @@ read_slang, Verilator, Icarus Verilog, KLayout, GNU make and ImageMagick's
 `build/` holds every result and can be deleted. Each stage restarts from the
 database of the stage before it, and is redone when the content of its
 committed inputs changes (content stamps under `build/stamps`). Results repeat
-exactly only at one thread count (`FLOW_CORES`, 4 by default), and the runs
-under runs/ name the count they used.
+exactly only at the thread count that each stage ran at, so the counts are
+pinned: the bank at 4 (`FLOW_CORES`), the top at 8 up to global routing
+(`coucal_pcl_CORES`) and at 14 in detailed routing and the ECO
+(`coucal_pcl_ROUTE_CORES`, `TOP_ECO_CORES`). Detailed routing of the top needs
+about 27 GB at that count, so run it alone.
