@@ -627,16 +627,20 @@ M8. Over a bank the global router still leaves M7 about a third of its
 tracks, and about 700 nets cross ``u_bank0``, so M7 keeps its full capacity in
 the global route while M2 to M6 are reduced by a quarter.
 
-The routed top goes through an ECO stage before the final report. Each
-sign-off mode in turn (``func``, ``shift``, ``capture``, ``bist``) is
-repaired on its own extraction at the slow, typical and fast corners: the
-drivers of nets over the slew limit are upsized where that clears the net,
-then ``repair_design``, setup repair with a 2 ps margin and hold repair with a
-4 ps margin and at most 5% new buffers. Only the new and resized cells are
-legalized. The nets on changed cells are then routed again in one pass, and
-every mode is timed on the new extraction. Repairing each mode with its own
-constraints covers the shift paths, which the flow's merged constraints
-missed.
+The routed top has an ECO stage (``make top-eco``), which is not yet on the
+way to the final database, because its new global route of the whole top
+left 418 nets over the slew limit (run record top-eco). The routed top is
+extracted once. Each sign-off mode in turn (``func``, ``shift``,
+``capture``, ``bist``) is then repaired at the slow, typical and fast corners
+with its own constraints: ``repair_design``, setup repair with a 2 ps margin
+and hold repair with a 4 ps margin and at most 5% new buffers. The repair
+works on a copy without signal wires, so unchanged nets are timed on that
+extraction and the nets of changed cells on placement estimates. Only the new
+and resized cells are legalized. The last step upsizes the drivers of nets
+still over the slew limit, routes the whole top again from a new global
+route, and times every mode on the new extraction. Repairing each mode with
+its own constraints covers the shift paths, which the flow's merged
+constraints missed.
 
 Power grid
 ----------

@@ -3,7 +3,7 @@
 TEST_DATA_TOP       ?= build/signoff/coucal_pcl/layout/final.v
 TEST_DATA_BANK      ?= build/signoff/probe_bank/layout/final.v
 TEST_DATA_SCAN_LOG  ?= build/signoff_all/scan_top/scan.log
-TEST_DATA_GATES_LOG ?= build/signoff_all/bist/bist.log
+TEST_DATA_GATES_LOG ?= build/signoff_all/bist-gates.log
 TEST_DATA_BENCH_LOG ?= build/signoff/coucal_pcl/bench/run.test=bist.log
 TEST_DATA_OUT       ?= doc/test
 

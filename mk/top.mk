@@ -13,14 +13,13 @@ coucal_pcl_ORFS_ARGS = BANK_VIEWS=$(probe_bank_VIEWS)
 coucal_pcl_CORES ?= 8
 coucal_pcl_ROUTE_CORES ?= 14
 
-coucal_pcl_FINAL_INPUT := 5_4_eco.odb
-coucal_pcl_FINAL_STEPS := do-6_final.sdc do-6_report
-
 $(eval $(call flow_level,coucal_pcl,base,$(coucal_pcl_SOURCES)))
 
 # Routed ECO: repair each sign-off mode in turn on its own extraction, at the
-# slow, typical and fast corners, then route the changed nets once and time
-# every mode again. The detailed route needs about 25 GB at this thread count.
+# slow, typical and fast corners, then route the top again and time every
+# mode. It is not on the way to the final database, since its new global
+# route left 418 slew misses on the routed top (runs/top-eco). The detailed
+# route needs about 27 GB at this thread count.
 TOP_ECO_CORES ?= 14
 coucal_pcl_ECO_MODES := func shift capture bist
 coucal_pcl_ECO = $(call flow_orfs,coucal_pcl,base) NUM_CORES=$(TOP_ECO_CORES) \
@@ -43,8 +42,6 @@ $(coucal_pcl_RESULTS)/5_4_eco.odb: $(coucal_pcl_RESULTS)/5_route.odb $(STAMP_DIR
 		ECO_STEP=report ECO_INPUT=5_4_eco.odb ECO_MODE=$$mode $(coucal_pcl_ECO) \
 			RUN_LOG_NAME_STEM=5_4_eco_report_$$mode run || exit 1; \
 	done
-	cp $(coucal_pcl_RESULTS)/5_4_eco.odb $(coucal_pcl_RESULTS)/6_1_fill.odb
-	cp $(coucal_pcl_RESULTS)/5_route.sdc $(coucal_pcl_RESULTS)/6_1_fill.sdc
 	@cat $(coucal_pcl_REPORTS)/5_4_eco.rpt
 
 # The bank's timing views first count at the clock tree, which allows for the

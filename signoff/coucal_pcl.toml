@@ -12,12 +12,14 @@ related_clocks = [["clk", "s_axi_aclk"]]
 # Views of the hardened bank; an early run can point them at another build with -D bank_views=FOLDER
 [vars]
 bank_views = "build/probe_bank/views"
+# Routed top; a run on another flow variant points it there with -D top_results=FOLDER
+top_results = "build/coucal_pcl/results/asap7/coucal_pcl/base"
 
 # ORFS results of the base variant
 [files]
 synth = "build/coucal_pcl/results/asap7/coucal_pcl/base/1_2_yosys.v"
-odb = "build/coucal_pcl/results/asap7/coucal_pcl/base/6_final.odb"
-gds = "build/coucal_pcl/results/asap7/coucal_pcl/base/6_final.gds"
+odb = "$top_results/6_final.odb"
+gds = "$top_results/6_final.gds"
 
 [[mode]]
 name = "func"
