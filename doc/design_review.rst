@@ -57,8 +57,8 @@ Where that run has not been made yet, the status table in the README says so.
      - A lockup latch at every change of clock tree, and the
        ``s_axi_aclk`` flops grouped in one run of each chain.
      - Scan shift simulation through all 16 chains on the routed netlists
-       (SCAN PASS, runs/top-channel-clocks) and shift-mode hold at both
-       corners in sign-off (open, see DR-18)
+       (SCAN PASS, runs/top-eco) and shift-mode hold at both corners in
+       sign-off (open, see DR-18)
    * - DR-6
      - The banks left reset cycles after the top, so a credit from before the
        reset reached a counter that had been reset. One probe was lost and
@@ -152,9 +152,8 @@ Where that run has not been made yet, the status table in the README says so.
      - A VSS and a VDD strap on M7 straddle every bank's centre line, and
        M8 and M9 carry 2.0 um straps every 5 um in place of 1.6 um every
        8 um.
-     - Sign-off ``ir`` could not run on the rebuilt top (runs/top-closure).
-       The solver's load model at global routing gives 0.71% VDD and 1.19%
-       VSS.
+     - Sign-off ``ir`` on the rebuilt top: 0.71% VDD and 1.15% VSS, pass
+       (runs/top-eco)
    * - DR-16
      - The tracker's merge missed setup by 38.8 ps with launch and capture
        clocks 83 ps apart, although the clock step had put every leaf within
@@ -162,9 +161,10 @@ Where that run has not been made yet, the status table in the README says so.
        clock nets anywhere from M4 to M7.
      - medium
      - Clock nets are routed on M4 and M5 only, the layers of the estimate.
-     - Setup of the routed top in sign-off: not closed, -53.7 ps in the
-       merge, with the register tree's leaves from 686 to 731 ps against
-       695 to 723 ps at the clock step (runs/top-closure)
+     - Setup of the routed top in sign-off: not closed, -44.3 ps, with the
+       merge at -35.9 ps and the register tree's leaves from 686 to 731 ps
+       against 695 to 723 ps at the clock step (runs/top-closure,
+       runs/top-eco)
    * - DR-17
      - Hold into a bank's inputs failed by 23.6 ps at the fast corner. The
        bank's clock tap is mostly wire, and wire delay shrinks less than
@@ -176,8 +176,8 @@ Where that run has not been made yet, the status table in the README says so.
        behind delay buffers and a small tree of their own, so launch and
        capture share the tap's wire. The routed ECO repairs what is left.
      - Fast-corner hold in sign-off: the bank inputs are no longer the worst
-       hold paths, and hold misses by 30.3 ps from the early channel tree
-       above ``u_bank3``, with no routed ECO yet (runs/top-closure)
+       hold paths, and hold misses by 35.7 ps from the early channel tree
+       above ``u_bank3`` (DR-20, runs/top-eco)
    * - DR-18
      - In shift, the path from ``u_bank3``'s last scan cell to
        ``scan_out[11]`` crossed the strip from a falling edge and missed
@@ -187,9 +187,9 @@ Where that run has not been made yet, the status table in the README says so.
      - Each chain ends on a top flop next to its ``scan_out`` port and
        starts on an ordinary flop. The routed ECO repairs each sign-off
        mode, shift included, with that mode's constraints.
-     - Shift timing in sign-off: the ``scan_out`` budget is met, input hold
-       misses by 18.1 ps (typical), with no routed ECO yet; scan shift not
-       run on the rebuilt top (runs/top-closure)
+     - Shift timing in sign-off: the ``scan_out`` budget is met, and input
+       hold misses by 15.0 ps at the slow corner; scan shift through all 16
+       chains of the rebuilt top passes (runs/top-eco)
    * - DR-19
      - Nine pins were over the 0.32 ns slew limit at the slow corner, on
        nets between two channels that were routed round a bank on M2 and M3
@@ -197,6 +197,17 @@ Where that run has not been made yet, the status table in the README says so.
      - low
      - The routed ECO upsizes the drivers of such nets on the extracted
        wires and buffers what remains.
-     - Sign-off ``electrical``: 15 pins over before the routed ECO, which
-       has not run on the rebuilt top (runs/top-closure)
-
+     - Sign-off ``electrical``: 10 pins over on the flow's route. In the
+       routed ECO the upsizing cleared 8 of 10, but the ECO is not used
+       (runs/top-eco)
+   * - DR-20
+     - Routed, the tree of the channel above ``u_bank3`` came 66 ps ahead
+       of the register tree at the slow corner, although the two were
+       within 11 ps on the global route's estimate. The chain that feeds
+       it down the column east of the banks has about half the wire
+       capacitance of the estimate, since few wires run beside it.
+     - medium
+     - Not fixed in the clock step of this top. The routed ECO repairs the
+       hold that it causes, and the clock step is to estimate the chain
+       wires from the routed extraction in the next rebuild.
+     - Fast-corner hold in sign-off after the routed ECO (runs/top-eco)

@@ -10,11 +10,9 @@ reads its result. The BIST applies March C- to all 24 memories in parallel.
 
 The tables in this guide are generated from the routed netlists and are kept
 under ``doc/test``. The committed files were made from the routed netlists of
-the run top-channel-clocks (flow of commit 7cf8de9). Since 9834039 every chain
-starts on an ordinary flop and ends on a top flop beside its ``scan_out``
-port, so the first and last entries of each chain differ from these tables
-until they are made again from a rebuilt top. How to make them again is
-described at the end.
+the run top-eco (the flow's route of the top, before its ECO), in which every
+chain starts on an ordinary flop and ends on a top flop beside its
+``scan_out`` port. How to make them again is described at the end.
 
 Test ports
 ----------
@@ -219,11 +217,11 @@ BIST_START to the AXI read of STATUS that first shows BIST_DONE.
    :file: test/bist_time.csv
    :header-rows: 2
 
-The bench run is the ``bist`` test of the top-level testbench on the RTL
-(commit 6473afb, whose RTL is that of 7cf8de9). It requests the run with 33
-results still waiting, so it includes the drain. The gate-level run is
-``scripts/bist_gates.sh`` on the routed netlists of top-channel-clocks, with
-an empty pipeline and no memory failing.
+The bench run is the ``bist`` test of the top-level testbench on the RTL, in
+the whole sign-off run of top-eco. It requests the run with 33 results still
+waiting, so it includes the drain. The gate-level run is
+``scripts/bist_gates.sh`` on the routed netlists of top-eco, with an empty
+pipeline and no memory failing.
 
 Known gaps
 ~~~~~~~~~~

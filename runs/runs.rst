@@ -249,3 +249,23 @@ files made the run.
      - 0 (routing); drc: none beyond the stock rules
      - 5,745 (cells outside the banks)
      - top-closure
+   * - Top routed again from the clock step with the leaf nets named apart (97cda7f), final from the flow's route (c8ab365)
+     - ``coucal_pcl``
+     - GDS; sign-off run whole (SIGNOFF OPEN)
+     - -44.3 (est.)
+     - -3,150 (est.)
+     - -35.7 (est., fast)
+     - 0
+     - 0 (routing); drc: none beyond the stock rules
+     - 5,746 (cells outside the banks)
+     - top-eco
+   * - Top routed ECO on that route (ffe89f7): four repair steps, then a new global and detailed route of the whole top
+     - ``coucal_pcl``
+     - routed and timed in the ECO's own report step; not used
+     - -296.4 (est., 418 slew misses)
+     - not measured
+     - -21.0 (est.)
+     - 0
+     - 0 (routing)
+     - not measured
+     - top-eco

@@ -11,17 +11,15 @@ partition `probe_bank`, each with four 256-word memories.
 ![Routed top level, north at the top: trie memories in two rows, four banks below](runs/coucal_pcl_route.png)
 
 **Not signed off.** The bank signs off whole (SIGNOFF PASS, runs/bank-repair-margin).
-The top was rebuilt with the flow of 9834039 (runs/top-closure): the column
-east of the banks is a channel of 11.93 um, the grid above the banks was
-redesigned, clock nets route on the layers of their estimate, each bank's
-channel stages are clocked from the bank's tap, and every scan chain starts
-and ends on ordinary flops. It routes with no violation. Its routed netlist
-names 36 clock nets as their buffers, so every sign-off check that reads the
-netlist could not run. The flow names them apart since 97cda7f, and the top
-is to be rebuilt from its clock step. The routed ECO stage (`make top-eco`)
-is written but has not run on this top. Setup misses by 53.7 ps in the
-tracker's merge and hold by 30.3 ps at the fast corner. Open items stand in
-`signoff/pending`.
+The top's whole sign-off run gives SIGNOFF OPEN on the routed top of
+c8ab365 (runs/top-eco): every check passes except slack, electrical and the
+record. Setup misses by 44.3 ps at the slow corner, hold by 35.7 ps at the
+fast corner, and 10 pins are over the slew limit. The hold misses come from
+the clock tree of the channel above `u_bank3`, which routes about 66 ps
+faster than the clock step estimated it. The routed ECO stage
+(`make top-eco`) ran to its end, but its new global route left 418 slew
+misses, so the final database is the flow's route without it. Open items
+stand in `signoff/pending`.
 
 The RTL was frozen at commit c27b1d3 (runs/rtl-freeze), and the outline at
 RTL freeze is in the lock: the bank's die is 136.512 x 88.560 um (at most
@@ -38,25 +36,25 @@ on the memories' typical-only timing views.
 |---|---|---|---|
 | Sustained lookups | at least 0.5 a cycle | 0.5 at depths 8 and 14 | `make bench-depth` in the CI rehearsal, 566e14d |
 | Latency without contention | at most 28 cycles | 26 (eight tuples in one bank, and all 32) | sign-off bench, 1f56e34 |
-| BIST through the TAP | at most 25,000 cycles | 20,856 (bench); 20,508 on the routed netlists of 7cf8de9, no memory failing | sign-off bench, 1f56e34; `scripts/bist_gates.sh`, top-channel-clocks |
+| BIST through the TAP | at most 25,000 cycles | 20,856 (bench); 20,508 on the routed netlists, no memory failing | sign-off bench and `scripts/bist_gates.sh`, top-eco, c8ab365 |
 | BIST detects faulty memory cells | every injected fault reported for its memory alone | 15 of 15 faults (stuck at 0 and 1, transition, decoder, coupling in a trie, a rule and a port memory) on RTL and on the routed netlists of 7cf8de9 | `make bench-faults`, `scripts/bist_gates.sh --faults`, 1f56e34 |
 | Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass at both levels; bank survivors 16 and 90 (26 killed by the fault run) | CI rehearsal, 566e14d; mutant-survivors |
-| Four-state reset (Icarus) | no unknown control output | none | `scripts/reset_xcheck.sh` in the CI rehearsal, 566e14d |
+| Four-state reset (Icarus) | no unknown control output | none | `scripts/reset_xcheck.sh`, top-eco, c8ab365 |
 | Bank timing | 0 ps | setup +6.6 / +217.1 ps, hold +28.7 / +9.1 ps, slow / fast (est.); flat timing met in every mode | bank-repair-margin, 02ac1dc |
 | Top setup at placement | no worse than -42 ps | +2.4 ps (est.) | top-closure, 9834039 |
-| Top setup and hold at global routing | 0 ps | setup -59.5 ps, hold +10.1 ps after two rounds of repair and reroute, 2 slew misses, no overflow | top-closure, 9834039 |
-| Top setup and hold, routed | 0 ps | setup -53.7 ps (slow, 296 endpoints, the tracker's merge), hold -30.3 ps (fast, 75 endpoints, from the tree of the channel above `u_bank3`, which came 55 ps early routed), no routed ECO (est.) | `signoff --only slack`, top-closure, 9834039 |
-| Slew | at most 0.32 ns | 15 pins over at the slow corner (worst 0.364 ns) | sign-off, top-closure, 9834039 |
-| Port register skew and clock pin slew | 5% of the period; 60 ps | both pass (sign-off `clocks`) | sign-off, top-closure, 9834039 |
+| Top setup and hold at global routing | 0 ps | setup -48.2 ps, hold +10.1 ps after two rounds of repair and reroute, 2 slew misses, no overflow | top-eco (clock step of 97cda7f) |
+| Top setup and hold, routed | 0 ps | setup -44.3 ps (slow, 262 endpoints, a reset fan-out and the tracker's merge), hold -35.7 ps (fast, 74 endpoints, from the tree of the channel above `u_bank3`), shift input hold -15.0 ps (slow) (est.) | sign-off, top-eco, c8ab365 |
+| Slew | at most 0.32 ns | 10 pins over at the slow corner (worst 0.362 ns) | sign-off, top-eco, c8ab365 |
+| Port register skew and clock pin slew | 5% of the period; 60 ps | both pass (sign-off `clocks`); flat, 33.7 ps on `clk` against 41.7 ps | sign-off and `scripts/flat_timing.sh`, top-eco, c8ab365 |
 | Outline | strip of about 5:1 | 4.90:1 | floorplan step and `make top-check`, 9834039 |
 | Channels | at most 12 um | 35 gaps beside blocks, widest 12.000 um (east of the banks 11.934 um) | `make top-check`, 9834039 |
 | Bank utilization | 54% | 54.0% at the floorplan, 57.7% routed | bank-repair-margin |
 | Pin sides and SLVT share | key west, result east in the northern third, rest north; at most 32% | met; top 17.0% placed, bank 18.3% synthesised | `make top-check`, 9834039; bank-first-synthesis |
-| Scan chains | 16, within eight flops | 16 chains of 355 to 356 top flops and the banks' own, 74 lockup latches at the top; shift through the routed netlists not run on this top | `make top-check`, 9834039 |
-| Static drop, sign-off load | 0.6% bank, 1.8% top | bank 0.33% VDD, 0.42% VSS; top 0.71% VDD, 1.19% VSS on the global route with the sign-off load model (was 2.05% and 2.98%); sign-off `ir` could not run | bank-repair-margin, 02ac1dc; top-closure, 9834039 |
+| Scan chains | 16, within eight flops | 16 chains of 1,164 to 1,167 flops (355 to 356 at the top), 74 lockup latches at the top; shift through every chain of the routed netlists passes | `make top-check`, 9834039; `scripts/scan_shift.sh`, top-eco, c8ab365 |
+| Static drop, sign-off load | 0.6% bank, 1.8% top | bank 0.33% VDD, 0.42% VSS; top 0.71% VDD, 1.15% VSS | bank-repair-margin, 02ac1dc; sign-off `ir`, top-eco, c8ab365 |
 | Static drop at 1.25 times the heavier load (BIST) | 0.75% bank, 2.25% top, 3% in all | bank 0.97% VDD, 0.84% VSS (over); 2.34% and 2.73% in all on the top of 7cf8de9 | `scripts/ir_load.sh` and `scripts/bist_power.sh`, 320b64a |
-| DRC, LVS, routing | clean | top: no violation after detailed routing (632,853 um); LVS, routing and drc pass (168,739 markers only in 21 stock rules) | top-closure, 9834039 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top not signed off (see above) | bank-repair-margin, 02ac1dc; top-closure, 9834039 |
+| DRC, LVS, routing | clean | top: no violation after detailed routing (632,690 um); LVS, routing and drc pass (168,507 markers only in 21 stock rules) | top-eco, c8ab365 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF OPEN (slack, electrical, record) | bank-repair-margin, 02ac1dc; top-eco, c8ab365 |
 
 The specification's clock-path slew limit is not set in the constraints
 (no `set_max_transition -clock_path`), so no clock-slew script is run.
