@@ -200,6 +200,11 @@ skew on ``clk`` was 33.7 ps against 41.7 ps. ``make views`` wrote and read
 back every view of both levels from this database, and ``make test-data``
 wrote the test group's tables from its netlists.
 
+At 1.25 times the all-macro BIST load, taken from a window of BIST on these
+netlists, the top's own drop is 0.742% VDD and 0.906% VSS against its share
+of 2.25%. The bank's share still fails (0.973% and 0.841% against 0.75%),
+and the two levels together drop 1.715% and 1.747% against 3%.
+
 Channel trees early when routed
 -------------------------------
 
@@ -251,3 +256,22 @@ the longest chains come out earliest.
 This top was not rebuilt for it. The hold that it causes is repaired in the
 ECO, and the clock step's estimate of the chain wires is to be taken from
 the routed extraction in the next rebuild of the top.
+
+Record and what went unchecked
+------------------------------
+
+runs/signoff.csv was renewed for the top from this database with
+``--record``, in two runs with ``--only`` (size, placement, routing and
+exceptions, then slack, power and constrained), after the whole run above.
+The bank's figures were not renewed, since its database is that of 02ac1dc.
+The bank's whole sign-off was not run again in this session. ``make
+check-cases`` ran on the inputs of this run, and each of its 15 bad inputs
+failed as expected.
+
+Not run or not found: the sign-off of the ECO's routed top, the cause of the
+ECO global route's layer choice, and a clock step with the routed chain
+capacitance. A clean-clone ``make signoff`` was not run, because it takes
+about 5 h 20 min by the stage logs (1 h 45 min for the bank at 4 threads,
+2 h 25 min for the top to its final database, 45 min for the top's
+sign-off and 25 min for the own checks), more than was left.
+

@@ -46,13 +46,13 @@ on the memories' typical-only timing views.
 | Top setup and hold, routed | 0 ps | setup -44.3 ps (slow, 262 endpoints, a reset fan-out and the tracker's merge), hold -35.7 ps (fast, 74 endpoints, from the tree of the channel above `u_bank3`), shift input hold -15.0 ps (slow) (est.) | sign-off, top-eco, c8ab365 |
 | Slew | at most 0.32 ns | 10 pins over at the slow corner (worst 0.362 ns) | sign-off, top-eco, c8ab365 |
 | Port register skew and clock pin slew | 5% of the period; 60 ps | both pass (sign-off `clocks`); flat, 33.7 ps on `clk` against 41.7 ps | sign-off and `scripts/flat_timing.sh`, top-eco, c8ab365 |
-| Outline | strip of about 5:1 | 4.90:1 | floorplan step and `make top-check`, 9834039 |
-| Channels | at most 12 um | 35 gaps beside blocks, widest 12.000 um (east of the banks 11.934 um) | `make top-check`, 9834039 |
+| Outline | strip of about 5:1 | 4.90:1 | floorplan step and `make top-check`, top-eco, c8ab365 |
+| Channels | at most 12 um | 35 gaps beside blocks, widest 12.000 um (east of the banks 11.934 um) | `make top-check`, top-eco, c8ab365 |
 | Bank utilization | 54% | 54.0% at the floorplan, 57.7% routed | bank-repair-margin |
-| Pin sides and SLVT share | key west, result east in the northern third, rest north; at most 32% | met; top 17.0% placed, bank 18.3% synthesised | `make top-check`, 9834039; bank-first-synthesis |
-| Scan chains | 16, within eight flops | 16 chains of 1,164 to 1,167 flops (355 to 356 at the top), 74 lockup latches at the top; shift through every chain of the routed netlists passes | `make top-check`, 9834039; `scripts/scan_shift.sh`, top-eco, c8ab365 |
+| Pin sides and SLVT share | key west, result east in the northern third, rest north; at most 32% | met; top 17.0% placed, bank 18.3% synthesised | `make top-check`, top-eco, c8ab365; bank-first-synthesis |
+| Scan chains | 16, within eight flops | 16 chains of 1,164 to 1,167 flops (355 to 356 at the top), 74 lockup latches at the top; shift through every chain of the routed netlists passes | `make top-check` and `scripts/scan_shift.sh`, top-eco, c8ab365 |
 | Static drop, sign-off load | 0.6% bank, 1.8% top | bank 0.33% VDD, 0.42% VSS; top 0.71% VDD, 1.15% VSS | bank-repair-margin, 02ac1dc; sign-off `ir`, top-eco, c8ab365 |
-| Static drop at 1.25 times the heavier load (BIST) | 0.75% bank, 2.25% top, 3% in all | bank 0.97% VDD, 0.84% VSS (over); 2.34% and 2.73% in all on the top of 7cf8de9 | `scripts/ir_load.sh` and `scripts/bist_power.sh`, 320b64a |
+| Static drop at 1.25 times the heavier load (BIST) | 0.75% bank, 2.25% top, 3% in all | bank 0.97% VDD, 0.84% VSS (over); top 0.74% and 0.91%; 1.72% and 1.75% in all | `scripts/bist_power.sh` and `scripts/ir_load.sh`, top-eco, c8ab365 |
 | DRC, LVS, routing | clean | top: no violation after detailed routing (632,690 um); LVS, routing and drc pass (168,507 markers only in 21 stock rules) | top-eco, c8ab365 |
 | Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF OPEN (slack, electrical, record) | bank-repair-margin, 02ac1dc; top-eco, c8ab365 |
 
