@@ -2,19 +2,19 @@ name,figure,value
 coucal_pcl,bench_bist_cycles,20856
 coucal_pcl,bench_latency_cycles,26
 coucal_pcl,bench_lookups_per_cycle,0.5
-coucal_pcl,cell_area_um2,5684.54
-coucal_pcl,core_area_um2,114556
-coucal_pcl,die_area_um2,116809
-coucal_pcl,excepted_endpoints,744
-coucal_pcl,exceptions,17
-coucal_pcl,hold_slack_ns,-0.024696
+coucal_pcl,cell_area_um2,5745.83
+coucal_pcl,core_area_um2,109460
+coucal_pcl,die_area_um2,111697
+coucal_pcl,excepted_endpoints,792
+coucal_pcl,exceptions,18
+coucal_pcl,hold_slack_ns,-0.035692
 coucal_pcl,max_delays_ns,32.4999
 coucal_pcl,period_ns,0.8333
-coucal_pcl,power_mw,181.16
-coucal_pcl,setup_slack_ns,-0.038802
+coucal_pcl,power_mw,181.959
+coucal_pcl,setup_slack_ns,-0.044294
 coucal_pcl,synth_cells,33634
-coucal_pcl,timed_endpoints,51508
-coucal_pcl,wire_length_um,619082
+coucal_pcl,timed_endpoints,51464
+coucal_pcl,wire_length_um,632690
 probe_bank,bench_bist_cycles,20856
 probe_bank,bench_latency_cycles,26
 probe_bank,bench_lookups_per_cycle,0.5
