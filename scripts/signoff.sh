@@ -8,10 +8,14 @@ mkdir -p "$logs"
 step_prefix=signoff
 source scripts/steps.sh
 
-cores=${SIGNOFF_CORES:-4}
-record=()
+bank_cores=${SIGNOFF_CORES:-4}
+top_cores=${SIGNOFF_TOP_CORES:-12}
+options=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
-  record=(--record)
+  options+=(--record)
+fi
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  options+=(--release)
 fi
 bank=build/signoff/probe_bank
 top=build/signoff/coucal_pcl
@@ -20,11 +24,11 @@ top=build/signoff/coucal_pcl
 step bank-flow make --no-print-directory bank-final bank-abstract
 
 # Judge the bank while the top is built to GDS, then judge the top
-step bank-signoff signoff run signoff/probe_bank.toml -j "$cores" "${record[@]}" --out "$bank" &
+step bank-signoff signoff run signoff/probe_bank.toml -j "$bank_cores" "${options[@]}" --out "$bank" &
 bank_job=$!
 step top-flow make --no-print-directory top-final
 wait $bank_job
-step top-signoff signoff run signoff/coucal_pcl.toml -j "$cores" "${record[@]}" --out "$top"
+step top-signoff signoff run signoff/coucal_pcl.toml -j "$top_cores" "${options[@]}" --out "$top"
 
 # Run the checks that the command does not make, in four groups side by side
 (

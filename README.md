@@ -80,7 +80,7 @@ read_slang, Verilator, Icarus Verilog, KLayout, GNU make and ImageMagick's
 | Command | What it does |
 |---|---|
 | `make ci` | The CI checks (about 20 minutes on 15 cores), which `.ci/run` calls: design, bench, mutants and coverage at both levels, the bank flow through global placement with its checks, early sign-off of both levels, the floorplan check, the queue-depth workload at 8 and 14, the memory fault runs, the four-state reset check |
-| `make signoff` | Both levels from the sources to GDS, the whole sign-off of each, then the project's own checks (`scripts/signoff.sh`, hours, outside CI; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | Both levels from the sources to GDS, the whole sign-off of each, then the project's own checks (`scripts/signoff.sh`, hours, outside CI; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` applies the release bars to both levels' runs) |
 | `make bench` | The ten testbench runs on the RTL |
 | `make bench-depth` | The sustained workload at `PROBE_QUEUE_DEPTH` 8 and 14 |
 | `make bench-faults` | Fifteen BIST runs, each with one memory fault chosen by plusarg (`tests/cases/memory_faults.txt`) |
