@@ -59,7 +59,7 @@
       "+test=tables",
       "+test=commit_load",
       "+test=random",
-      "+test=bist_fault +memory_fault=stuck0 +memory_fault_path=u_bank0.u_match.u_rule_way1 +memory_fault_address=255 +memory_fault_bit=127 +bist_fail=000200"
+      "+test=bist_fault +memory_fault=stuck0 +memory_fault_path=u_bank0.*u_rule_way1 +memory_fault_address=255 +memory_fault_bit=127 +bist_fail=000200"
     ]
   },
   "spec": "doc/specification.rst",

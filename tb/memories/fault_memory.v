@@ -51,10 +51,31 @@ module fault_memory #(
       return plain;
    endfunction
 
-   function automatic bit contains(input string text, input string part);
-      for (int i = 0; i + part.len() <= text.len(); i++)
-         if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
-      return 1'b0;
+   // Find the pieces of a pattern, split at '*', in order in a path
+   // A flattened netlist can rename the hierarchy between a partition and its
+   // memory (u_u_match in sign-off's gate-level bench), so a pattern such as
+   // u_bank0.*u_rule_way1 names one memory in RTL and in every netlist.
+   function automatic bit path_matches(input string text, input string pattern);
+      int from;
+      int start;
+      bit found;
+      string piece;
+      from = 0;
+      start = 0;
+      for (int i = 0; i <= pattern.len(); i++)
+         if (i == pattern.len() || pattern[i] == 8'd42) begin
+            piece = "";
+            if (i > start) piece = pattern.substr(start, i - 1);
+            start = i + 1;
+            found = piece.len() == 0;
+            for (int k = from; !found && k + piece.len() <= text.len(); k++)
+               if (text.substr(k, k + piece.len() - 1) == piece) begin
+                  found = 1'b1;
+                  from = k + piece.len();
+               end
+            if (!found) return 1'b0;
+         end
+      return 1'b1;
    endfunction
 
    task automatic refuse(input string message);
@@ -104,9 +125,9 @@ module fault_memory #(
          if (needs_second > 1 && !$value$plusargs("memory_fault_bit2=%d", second_bit))
             refuse($sformatf("%s needs +memory_fault_bit2", kind));
 
-         // Keep the fault only in the memory whose path holds the substring
+         // Keep the fault only in the memory whose path matches
          path = macro_path($sformatf("%m"));
-         if (!contains(path, wanted)) begin
+         if (!path_matches(path, wanted)) begin
             fault_class = NONE;
          end else begin
             if (fault_address < 0 || fault_address >= WORD_DEPTH || second_address < 0 || second_address >= WORD_DEPTH)

@@ -13,14 +13,16 @@ whole array unknown and prints a `warning: ce_in=1` line, as the kit model does.
 ## Injecting a fault
 
 Without plusargs every model is fault-free. A fault is selected from the simulator's command line, and every
-memory whose instance name contains the given path takes it. The path is compared with the instance name after
+memory whose instance name matches the given path takes it. The path is compared with the instance name after
 backslashes and spaces are removed, so `u_bank1.u_match.u_rule_way0` selects the same memory in the RTL and in
-the routed bank netlist, where the name is escaped.
+the routed bank netlist, where the name is escaped. A `*` in the path stands for any text. The sign-off
+command's gate-level bench renames a partition's memories (`u_bank0.u_u_match.u_rule_way1`), so its bank fault
+run selects `u_bank0.*u_rule_way1`.
 
 | Plusarg | Meaning |
 | --- | --- |
 | `+memory_fault=KIND` | Kind of fault, from the table below |
-| `+memory_fault_path=TEXT` | Part of the macro's instance name (`u_source_trie.g_level[2]`) |
+| `+memory_fault_path=TEXT` | Part of the macro's instance name (`u_source_trie.g_level[2]`), with `*` for any text |
 | `+memory_fault_address=N` | Faulty word. For a coupling fault the victim's word, for a decoder fault the word that is decoded wrongly |
 | `+memory_fault_bit=N` | Faulty bit, or the victim's bit. Not used by a decoder fault |
 | `+memory_fault_address2=N` | For a decoder fault the word that is reached instead, for a coupling fault the aggressor's word |
