@@ -16,11 +16,13 @@ coucal_pcl_ROUTE_CORES ?= 14
 $(eval $(call flow_level,coucal_pcl,base,$(coucal_pcl_SOURCES)))
 
 # Routed ECO: repair each sign-off mode in turn on its own extraction, at the
-# slow, typical and fast corners, then route the top again and time every
-# mode. It is not on the way to the final database, since its new global
-# route left 418 slew misses on the routed top (runs/top-eco). The detailed
-# route needs about 27 GB at this thread count.
+# slow, typical and fast corners, then route the changed nets along the
+# flow's guides and time every mode. It is not on the way to the final
+# database until a routed ECO improves every figure, and the last one still
+# missed setup by 38.5 ps (runs/top-eco-guides). The detailed route needs
+# about 28 GB.
 TOP_ECO_CORES ?= 14
+TOP_ECO_ROUTE_CORES ?= 10
 coucal_pcl_ECO_MODES := func shift capture bist
 coucal_pcl_ECO = $(call flow_orfs,coucal_pcl,base) NUM_CORES=$(TOP_ECO_CORES) \
 	CORNERS="slow typical fast" \
@@ -37,7 +39,8 @@ $(coucal_pcl_RESULTS)/5_4_eco.odb: $(coucal_pcl_RESULTS)/5_route.odb $(STAMP_DIR
 			RUN_LOG_NAME_STEM=5_4_eco_repair_$$mode run || exit 1; \
 		input=5_4_eco_$$mode.odb; \
 	done; \
-	ECO_STEP=route ECO_INPUT=$$input ECO_MODE=all $(coucal_pcl_ECO) RUN_LOG_NAME_STEM=5_4_eco_route run || exit 1; \
+	ECO_STEP=route ECO_INPUT=$$input ECO_MODE=all $(coucal_pcl_ECO) NUM_CORES=$(TOP_ECO_ROUTE_CORES) \
+		RUN_LOG_NAME_STEM=5_4_eco_route run || exit 1; \
 	for mode in $(coucal_pcl_ECO_MODES); do \
 		ECO_STEP=report ECO_INPUT=5_4_eco.odb ECO_MODE=$$mode $(coucal_pcl_ECO) \
 			RUN_LOG_NAME_STEM=5_4_eco_report_$$mode run || exit 1; \

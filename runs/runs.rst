@@ -269,3 +269,13 @@ files made the run.
      - 0 (routing)
      - not measured
      - top-eco
+   * - Top routed ECO along the flow's guides: the repair steps of ffe89f7, the changed nets alone routed again in the global router
+     - ``coucal_pcl``
+     - routed and timed in the ECO's own report step; not used
+     - -38.5 (est.)
+     - not measured
+     - -2.7 (est., shift)
+     - 0
+     - 0 (routing)
+     - not measured
+     - top-eco-guides

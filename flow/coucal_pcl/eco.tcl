@@ -22,20 +22,31 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Nets of every cell that the ECO added, resized or moved
-proc eco_touched_nets { block } {
+# Master and location of every cell before the ECO
+proc eco_original_cells {} {
   set original [dict create]
   set stream [open $::env(RESULTS_DIR)/5_4_eco_cells.txt]
   while { [gets $stream line] >= 0 } {
     dict set original [lindex $line 0] [lrange $line 1 end]
   }
   close $stream
+  return $original
+}
+
+# Whether the ECO added, resized or moved a cell
+proc eco_is_changed { original inst } {
+  set name [$inst getName]
+  return [expr { ![dict exists $original $name]
+                 || [dict get $original $name] != [list [[$inst getMaster] getName] {*}[$inst getLocation]] }]
+}
+
+# Nets of every cell that the ECO added, resized or moved
+proc eco_touched_nets { block } {
+  set original [eco_original_cells]
   set ::eco_changed 0
   set touched [dict create]
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { [dict exists $original $name]
-         && [dict get $original $name] == [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+    if { ![eco_is_changed $original $inst] } {
       continue
     }
     incr ::eco_changed
@@ -249,16 +260,43 @@ eco_note "Route: [dict size $slew_nets] nets over the slew limit, $resized drive
 
 eco_legalize $block $before
 
-# Route the whole top again
-# The repair steps dropped the signal wires, and the guides of the changed
-# nets are stale. With guides on the changed nets alone, the detailed router
-# laid guided nets over kept wires and reported 767,000 violations at 30% of
-# its first pass, so every net is routed again, as in the route stage.
-eco_remove_wires $block
+# Route the changed nets in the global router
+# A new global route of the whole top put fewer nets on M7 than the flow's
+# and left 418 slew misses (runs/top-eco), so every unchanged net keeps the
+# flow's guides. The incremental router routes a net again only where its
+# pins have moved, so the changed cells are moved off while the guides are
+# read and put back afterwards. Detailed routing then routes every net along
+# the guides, since guided nets laid over kept wires gave 767,000 violations.
 source $::env(TOP_FLOW_DIR)/global_route.tcl
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
-  -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+set original [eco_original_cells]
+set moved {}
+set middle [expr { ([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2 }]
+set offset [expr { 40 * [$block getDbUnitsPerMicron] }]
+foreach inst [$block getInsts] {
+  if { ![eco_is_changed $original $inst] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend moved [list $inst $x $y]
+  $inst setLocation [expr { $x < $middle ? $x + $offset : $x - $offset }] $y
+}
+read_guides $results/route.guide
+global_route -start_incremental
+foreach entry $moved {
+  lassign $entry inst x y
+  $inst setLocation $x $y
+}
+global_route -end_incremental -verbose
+set unguided 0
+dict for {name net} [eco_touched_nets $block] {
+  if { [llength [$net getGuides]] == 0 } {
+    incr unguided
+  }
+}
+eco_note "Route: nets of [llength $moved] changed cells routed again in the global router, $unguided changed nets left without a guide."
+if { $unguided > 0 } {
+  utl::error FLW 984 "ECO: $unguided changed nets have no guide."
+}
 
 # Route every net along its new guide
 source $::env(TOP_FLOW_DIR)/detail_route.tcl
