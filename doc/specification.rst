@@ -628,19 +628,26 @@ tracks, and about 700 nets cross ``u_bank0``, so M7 keeps its full capacity in
 the global route while M2 to M6 are reduced by a quarter.
 
 The routed top has an ECO stage (``make top-eco``), which is not yet on the
-way to the final database, because its new global route of the whole top
-left 418 nets over the slew limit (run record top-eco). The routed top is
-extracted once. Each sign-off mode in turn (``func``, ``shift``,
-``capture``, ``bist``) is then repaired at the slow, typical and fast corners
-with its own constraints: ``repair_design``, setup repair with a 2 ps margin
-and hold repair with a 4 ps margin and at most 5% new buffers. The repair
-works on a copy without signal wires, so unchanged nets are timed on that
-extraction and the nets of changed cells on placement estimates. Only the new
-and resized cells are legalized. The last step upsizes the drivers of nets
-still over the slew limit, routes the whole top again from a new global
-route, and times every mode on the new extraction. Repairing each mode with
-its own constraints covers the shift paths, which the flow's merged
+way to the final database, because no routed ECO has yet improved every
+figure (run records top-eco and top-eco-guides). The routed top is extracted
+once. Each sign-off mode in turn (``func``, ``shift``, ``capture``,
+``bist``) is then repaired at the slow, typical and fast corners with its own
+constraints: ``repair_design``, setup repair with a 2 ps margin and hold
+repair with a 4 ps margin and at most 5% new buffers. The repair works on a
+copy without signal wires. A net keeps its routed extraction while it joins
+the same pins as before, and a net whose pins changed is estimated from
+placement. Only the new and resized cells are legalized. Repairing each mode
+with its own constraints covers the shift paths, which the flow's merged
 constraints missed.
+
+The last step upsizes the drivers of nets still over the slew limit and
+routes the changed nets. Every other net keeps the guides of the flow's
+global route, since a new global route of the whole top moved nets off M7 and
+left 418 slew misses. The global router's incremental mode routes a net again
+only where a pin has moved, so the step moves the changed cells 40 um towards
+the centre line while the guides are read, and puts them back before the
+incremental route. The detailed router then routes every net along its
+guide, and each mode is timed on the new extraction.
 
 Power grid
 ----------

@@ -269,7 +269,7 @@ files made the run.
      - 0 (routing)
      - not measured
      - top-eco
-   * - Top routed ECO along the flow's guides: the repair steps of ffe89f7, the changed nets alone routed again in the global router
+   * - Top routed ECO along the flow's guides: the repair steps of ffe89f7, the changed nets alone routed again in the global router (route step of d8f003a)
      - ``coucal_pcl``
      - routed and timed in the ECO's own report step; not used
      - -38.5 (est.)

@@ -6,7 +6,7 @@ route step made a new global route of the whole top. That route put fewer
 nets on M7 than the flow's, the routed top came out at -296.4 ps with 418
 slew misses, and the ECO was taken off the way to the final database. This
 run keeps the repair steps of that ECO (ffe89f7, the same 216 changed cells)
-and changes only how the changed nets are routed. The input is the routed top
+and changes only how the changed nets are routed (the route step of d8f003a). The input is the routed top
 of c8ab365 and the bank of 02ac1dc.
 
 Cause and fix
@@ -103,12 +103,64 @@ estimated every net of those cells from placement, their clock leaf nets
 too. That moved the launch clock of the merge paths in the estimate, and
 the miss came back when the ECO was routed.
 
-What follows
-------------
+Repair steps with routed nets kept
+----------------------------------
 
-The repair steps now keep the routed extraction of every net that joins the
-same pins as before, and estimate only the nets whose pins changed. The
-repair steps with that rule are in a trial, and the route has not been run
-with it yet. The ECO stays off the way to the final database until a routed
-ECO improves every figure, and this run was not judged by sign-off. The two
-slew misses are drivers that no larger cell of their family cleared.
+The repair steps were then changed in two ways. A net keeps its routed
+extraction while it joins the same pins as before, and only nets whose pins
+changed are estimated from placement. Flops, latches and clock gates are kept
+at their sizes (``set_dont_use``), so that no clock leaf net is estimated. The
+four repair steps were run again from the routed top of c8ab365 at 4 threads
+in a scratch folder, and not routed. The start of each step now shows what
+the step before it left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start, setup (before)
+     - Start, setup (now)
+     - Edited, setup (now)
+     - Cells changed (now)
+   * - func
+     - -44.3 ps (262)
+     - -44.3 ps (262)
+     - +2.3 ps
+     - 193
+   * - shift
+     - +650.4 ps
+     - +650.4 ps
+     - +650.4 ps
+     - 9
+   * - capture
+     - -26.1 ps (171)
+     - -35.1 ps (176)
+     - +2.5 ps
+     - 9
+   * - bist
+     - -15.4 ps (34)
+     - -29.0 ps (61)
+     - +2.3 ps
+     - 11
+
+Each step still reports about +2 ps after its own edits, and the next step
+finds about 30 ps of it gone. Inside a step the resizer estimates every net
+of a cell that it resizes from placement, and the setup repair picks exactly
+the nets whose routed wires are much longer than their estimate. Over a
+sample of 142 signal nets the routed wire capacitance is only 8% above the
+placement estimate at the median (12% in total), so the loss comes from a few
+long nets. The repair cannot keep the routed extraction of a net that it
+resizes, so one repair round on estimates does not close setup.
+
+The tracker's merge also depends on the clock. Its launch clock is 80 ps
+later than its capture clock at the slow corner, and the path itself fits
+the period at zero skew. That skew comes from the clock step, like the early
+channel tree of DR-20, and needs a rebuild from the clock step.
+
+What was not done
+-----------------
+
+The repair steps with the new rules were not routed, and no run of this
+record was judged by sign-off. The ECO stays off the way to the final
+database. The two slew misses are drivers that no larger cell of their
+family cleared.

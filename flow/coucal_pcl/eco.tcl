@@ -69,23 +69,49 @@ proc eco_remove_wires { block } {
   }
 }
 
-# Time the routed extraction, with estimates on the nets that the ECO changed
+# Pins of a net, as a sorted list
+proc eco_net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Time the routed extraction, with estimates on the nets that the ECO rewired
 # The repair works on a copy without signal wires. On a routed database,
 # repair_timing estimates every net it changes with the incremental global
 # router, and that stopped with RSZ-0074 on a net whose resized driver had
-# left the net's guides. Unchanged nets keep the routed extraction of the
-# top before the ECO, and the route step routes the whole top again.
+# left the net's guides. A net keeps its routed extraction while it joins the
+# same pins as before, since resizing a cell leaves its wires as they were.
+# Estimating those too put three clock leaf nets of resized flops on their
+# placement estimate, which moved the tracker's launch clock and hid a 38 ps
+# setup miss until the ECO was routed (runs/top-eco-guides).
 proc eco_parasitics { block } {
   eco_remove_wires $block
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -increment -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
   }
-  set touched [eco_touched_nets $block]
-  dict for {name net} $touched {
-    est::estimate_parasitic_net [sta::find_net $name]
+  set original [dict create]
+  set stream [open $::env(RESULTS_DIR)/5_4_eco_nets.txt]
+  while { [gets $stream line] >= 0 } {
+    dict set original [lindex $line 0] [lrange $line 1 end]
   }
-  eco_note "$::env(ECO_MODE): [dict size $touched] nets of $::eco_changed changed cells estimated from placement."
+  close $stream
+  set touched [eco_touched_nets $block]
+  set rewired 0
+  dict for {name net} $touched {
+    if { [dict exists $original $name] && [dict get $original $name] == [eco_net_pins $net] } {
+      continue
+    }
+    est::estimate_parasitic_net [sta::find_net $name]
+    incr rewired
+  }
+  eco_note "$::env(ECO_MODE): $rewired rewired nets of [dict size $touched] on $::eco_changed changed cells estimated from placement."
 }
 
 # Read a sign-off mode's constraints, with the trees built
@@ -156,6 +182,13 @@ if { $step == "repair" } {
       puts $stream [list $name {*}$cell]
     }
     close $stream
+    set stream [open $results/5_4_eco_nets.txt w]
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] } {
+        puts $stream [list [$net getName] {*}[eco_net_pins $net]]
+      }
+    }
+    close $stream
 
     # Extract the routed top once
     define_process_corner -ext_model_index 0 X
@@ -167,6 +200,13 @@ if { $step == "repair" } {
   eco_mode $mode
   eco_state "$mode, start"
   set before [eco_cells]
+
+  # Keep the sizes of the flops, latches and clock gates
+  # The resizer estimates every net of a cell it resizes from placement, the
+  # clock leaf net of a flop too. Three resized flops of the tracker so moved
+  # its launch clock in the estimate and hid a 38 ps setup miss until the ECO
+  # was routed (runs/top-eco-guides).
+  set_dont_use {*DFF* SDF* DHL* DLL* ICG*}
 
   # Repair slew, capacitance, setup and hold
   # Setup in the test modes is repaired too, since shift times the scan
