@@ -145,12 +145,13 @@ the step before it left:
 
 Each step still reports about +2 ps after its own edits, and the next step
 finds about 30 ps of it gone. Inside a step the resizer estimates every net
-of a cell that it resizes from placement, and the setup repair picks exactly
-the nets whose routed wires are much longer than their estimate. Over a
-sample of 142 signal nets the routed wire capacitance is only 8% above the
-placement estimate at the median (12% in total), so the loss comes from a few
-long nets. The repair cannot keep the routed extraction of a net that it
-resizes, so one repair round on estimates does not close setup.
+of a cell that it resizes from placement, so the likely cause is that the
+setup repair favours nets whose routed wires are much longer than their
+estimate. This was not traced net by net. Over a sample of 142 signal nets
+(every 100th) the routed wire capacitance is 8% above the placement estimate
+at the median and 12% in total, so such nets would be few. The repair cannot
+keep the routed extraction of a net that it resizes, so one repair round on
+estimates does not close setup.
 
 The tracker's merge also depends on the clock. Its launch clock is 80 ps
 later than its capture clock at the slow corner, and the path itself fits
