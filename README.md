@@ -17,9 +17,10 @@ record. Setup misses by 44.3 ps at the slow corner, hold by 35.7 ps at the
 fast corner, and 10 pins are over the slew limit. The hold misses come from
 the clock tree of the channel above `u_bank3`, which routes about 66 ps
 faster than the clock step estimated it. The routed ECO stage
-(`make top-eco`) ran to its end, but its new global route left 418 slew
-misses, so the final database is the flow's route without it. Open items
-stand in `signoff/pending`.
+(`make top-eco`) now routes the changed nets along the flow's guides. It took
+hold to -2.7 ps and the slew misses to 2, but setup stayed at -38.5 ps
+(runs/top-eco-guides), so the final database is still the flow's route
+without it. Open items stand in `signoff/pending`.
 
 The RTL was frozen at commit c27b1d3 (runs/rtl-freeze), and the outline at
 RTL freeze is in the lock: the bank's die is 136.512 x 88.560 um (at most
