@@ -279,3 +279,13 @@ files made the run.
      - 0 (routing)
      - not measured
      - top-eco-guides
+   * - Release 1.0, a clean clone of b27c61a, both levels (the top's route repeated that of c8ab365)
+     - both
+     - GDS, views; sign-off with the release bars (bank SIGNOFF FAIL on its gate-level fault run, top SIGNOFF FAIL)
+     - -44.3 (est., top); +6.6 (est., bank)
+     - -3,150 (est., top)
+     - -35.7 (est., fast, top)
+     - 0
+     - 0 (routing); drc: none beyond the stock rules
+     - 5,746 (top, cells outside the banks); 2,334.6 (bank)
+     - release-1.0

@@ -22,6 +22,14 @@ hold to -2.7 ps and the slew misses to 2, but setup stayed at -38.5 ps
 (runs/top-eco-guides), so the final database is still the flow's route
 without it. Open items stand in `signoff/pending`.
 
+Release 1.0 is commit b27c61a (runs/release-1.0). It was built from a clean
+clone by `make signoff SIGNOFF_RELEASE=1` and `make views`, and repeated the
+figures below. With the release bars the bank gave SIGNOFF FAIL on its
+gate-level BIST fault run, whose fault never reached the renamed memories of
+that bench. The run passes from cc68010, where the bank gives SIGNOFF PASS
+with the release bars on the release's database. The top gave SIGNOFF FAIL
+on slack and electrical, and on levels through the bank's report.
+
 The RTL was frozen at commit c27b1d3 (runs/rtl-freeze), and the outline at
 RTL freeze is in the lock: the bank's die is 136.512 x 88.560 um (at most
 12,150 um2) and the top's 151.038 x 739.530 um (111,697 um2, at most
@@ -55,7 +63,8 @@ on the memories' typical-only timing views.
 | Static drop, sign-off load | 0.6% bank, 1.8% top | bank 0.33% VDD, 0.42% VSS; top 0.71% VDD, 1.15% VSS | bank-repair-margin, 02ac1dc; sign-off `ir`, top-eco, c8ab365 |
 | Static drop at 1.25 times the heavier load (BIST) | 0.75% bank, 2.25% top, 3% in all | bank 0.97% VDD, 0.84% VSS (over); top 0.74% and 0.91%; 1.72% and 1.75% in all | `scripts/bist_power.sh` and `scripts/ir_load.sh`, top-eco, c8ab365 |
 | DRC, LVS, routing | clean | top: no violation after detailed routing (632,690 um); LVS, routing and drc pass (168,507 markers only in 21 stock rules) | top-eco, c8ab365 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF OPEN (slack, electrical, record) | bank-repair-margin, 02ac1dc; top-eco, c8ab365 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF OPEN (slack, electrical; record since renewed) | bank-repair-margin, 02ac1dc; top-eco, c8ab365 |
+| Release bars | nothing open | bank SIGNOFF FAIL at b27c61a (gate-level fault run), SIGNOFF PASS at cc68010 on the same database; top SIGNOFF FAIL (slack, electrical, levels) | release-1.0, b27c61a and cc68010 |
 
 The specification's clock-path slew limit is not set in the constraints
 (no `set_max_transition -clock_path`), so no clock-slew script is run.
