@@ -59,6 +59,7 @@ module lookup_tracker
   logic [BANKS-1:0][14:0]            slot_priority;
   logic [BANKS-1:0][15:0]            slot_rule;
   logic [BANKS-1:0][2:0]             slot_count;
+  logic [BANKS-1:0][ENTRIES-1:0]     slot_select;
 
   logic [ENTRIES-1:0]                incoming;
   logic [ENTRIES-1:0]                incoming_better;
@@ -115,11 +116,20 @@ module lookup_tracker
   end
 
   // Register the merged responses
+  // Each slot's lookup is also registered decoded, one bit per entry, because
+  // decoding it after the register left the merge into the entries 36 ps
+  // short of the cycle at the slow corner.
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_valid <= '0;
+      slot_select <= '0;
     end else begin
       slot_valid <= keep;
+      for (int slot = 0; slot < BANKS; slot++) begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          slot_select[slot][entry] <= keep[slot] && response_lookup[slot] == 5'(entry);
+        end
+      end
     end
   end
 
@@ -141,16 +151,11 @@ module lookup_tracker
       incoming_rule[entry] = '0;
       incoming_count[entry] = '0;
       for (int slot = 0; slot < BANKS; slot++) begin
-        if (slot_valid[slot] && slot_lookup[slot] == 5'(entry)) begin
-          incoming[entry] = 1'b1;
-        end
-        incoming_hit[entry] = incoming_hit[entry] | (slot_hit[slot] && slot_valid[slot] && slot_lookup[slot] == 5'(entry));
-        incoming_priority[entry] = incoming_priority[entry]
-                                   | (slot_priority[slot] & {15{slot_valid[slot] && slot_lookup[slot] == 5'(entry)}});
-        incoming_rule[entry] = incoming_rule[entry]
-                               | (slot_rule[slot] & {16{slot_valid[slot] && slot_lookup[slot] == 5'(entry)}});
-        incoming_count[entry] = incoming_count[entry]
-                                | (slot_count[slot] & {3{slot_valid[slot] && slot_lookup[slot] == 5'(entry)}});
+        incoming[entry] = incoming[entry] | slot_select[slot][entry];
+        incoming_hit[entry] = incoming_hit[entry] | (slot_hit[slot] && slot_select[slot][entry]);
+        incoming_priority[entry] = incoming_priority[entry] | (slot_priority[slot] & {15{slot_select[slot][entry]}});
+        incoming_rule[entry] = incoming_rule[entry] | (slot_rule[slot] & {16{slot_select[slot][entry]}});
+        incoming_count[entry] = incoming_count[entry] | (slot_count[slot] & {3{slot_select[slot][entry]}});
       end
       incoming_better[entry] = incoming[entry]
                                && rank(incoming_hit[entry], incoming_priority[entry], incoming_rule[entry])
@@ -307,6 +312,11 @@ module lookup_tracker
       end
       if (count_valid) begin
         assert (allocated[count_lookup] && !known[count_lookup]);
+      end
+      for (int slot = 0; slot < BANKS; slot++) begin
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          assert (slot_select[slot][entry] == (slot_valid[slot] && slot_lookup[slot] == 5'(entry)));
+        end
       end
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (incoming[entry]) begin
