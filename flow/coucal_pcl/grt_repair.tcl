@@ -149,12 +149,14 @@ proc repair_route { round } {
   report_state "$round rerouted"
 }
 
-# Repair twice, the second time on the route that the first one left
-# After one round, setup fell from -1.2 to -51.9 ps on the new route, on long
-# paths between the channels and the AXI target whose new buffers had been
-# timed with wires estimated from placement.
+# Repair three times, each time on the route that the one before left
+# A repaired net is timed with wires estimated from placement until it is
+# routed again, and that estimate is short for the long nets between the
+# channels and the AXI target. Rerouted, the first round's -6.3 ps became
+# -109.0 ps and the second round's +2.3 ps became -48.2 ps on such paths.
 repair_route first
 repair_route second
+repair_route third
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded
 write_guides $::env(RESULTS_DIR)/route.guide
