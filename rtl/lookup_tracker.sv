@@ -60,6 +60,7 @@ module lookup_tracker
   logic [BANKS-1:0][15:0]            slot_rule;
   logic [BANKS-1:0][2:0]             slot_count;
   logic [BANKS-1:0][ENTRIES-1:0]     slot_select;
+  logic [ENTRIES-1:0]                select_row;
 
   logic [ENTRIES-1:0]                incoming;
   logic [ENTRIES-1:0]                incoming_better;
@@ -126,9 +127,7 @@ module lookup_tracker
     end else begin
       slot_valid <= keep;
       for (int slot = 0; slot < BANKS; slot++) begin
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-          slot_select[slot][entry] <= keep[slot] && response_lookup[slot] == 5'(entry);
-        end
+        slot_select[slot] <= keep[slot] ? ENTRIES'(1) << response_lookup[slot] : '0;
       end
     end
   end
@@ -151,11 +150,12 @@ module lookup_tracker
       incoming_rule[entry] = '0;
       incoming_count[entry] = '0;
       for (int slot = 0; slot < BANKS; slot++) begin
-        incoming[entry] = incoming[entry] | slot_select[slot][entry];
-        incoming_hit[entry] = incoming_hit[entry] | (slot_hit[slot] && slot_select[slot][entry]);
-        incoming_priority[entry] = incoming_priority[entry] | (slot_priority[slot] & {15{slot_select[slot][entry]}});
-        incoming_rule[entry] = incoming_rule[entry] | (slot_rule[slot] & {16{slot_select[slot][entry]}});
-        incoming_count[entry] = incoming_count[entry] | (slot_count[slot] & {3{slot_select[slot][entry]}});
+        select_row = slot_select[slot];
+        incoming[entry] = incoming[entry] | select_row[entry];
+        incoming_hit[entry] = incoming_hit[entry] | (slot_hit[slot] && select_row[entry]);
+        incoming_priority[entry] = incoming_priority[entry] | (slot_priority[slot] & {15{select_row[entry]}});
+        incoming_rule[entry] = incoming_rule[entry] | (slot_rule[slot] & {16{select_row[entry]}});
+        incoming_count[entry] = incoming_count[entry] | (slot_count[slot] & {3{select_row[entry]}});
       end
       incoming_better[entry] = incoming[entry]
                                && rank(incoming_hit[entry], incoming_priority[entry], incoming_rule[entry])
@@ -314,9 +314,7 @@ module lookup_tracker
         assert (allocated[count_lookup] && !known[count_lookup]);
       end
       for (int slot = 0; slot < BANKS; slot++) begin
-        for (int entry = 0; entry < ENTRIES; entry++) begin
-          assert (slot_select[slot][entry] == (slot_valid[slot] && slot_lookup[slot] == 5'(entry)));
-        end
+        assert (slot_select[slot] == (slot_valid[slot] ? ENTRIES'(1) << slot_lookup[slot] : '0));
       end
       for (int entry = 0; entry < ENTRIES; entry++) begin
         if (incoming[entry]) begin
