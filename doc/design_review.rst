@@ -207,7 +207,34 @@ Where that run has not been made yet, the status table in the README says so.
        it down the column east of the banks has about half the wire
        capacitance of the estimate, since few wires run beside it.
      - medium
-     - Not fixed in the clock step of this top. The routed ECO repairs the
-       hold that it causes, and the clock step is to estimate the chain
-       wires from the routed extraction in the next rebuild.
-     - Fast-corner hold in sign-off after the routed ECO (runs/top-eco)
+     - Not fixed in the clock step. No single clock wire value puts the
+       channel trees and the register tree in their routed relation, and
+       every value below the M5 estimate spreads the register tree's error
+       further (runs/top-tracker-merge), so the M5 estimate stays. The
+       routed ECO repairs the hold that the early channel trees cause.
+     - Fast-corner hold in sign-off after the routed ECO (runs/top-eco,
+       runs/top-eco-guides)
+   * - DR-21
+     - The merge into the tracker's entries still missed setup by 35.9 ps
+       after DR-16. The launch and capture clocks differ by 71 ps in the
+       report, but clock reconvergence pessimism gives back 54 ps of it and
+       the rest is the derate of the two branches: the registers are
+       clocked within 3 ps of each other. Of the 808 ps data path, 448 ps
+       decode each slot's 5-bit lookup and fan it out to the entries before
+       the rank compare starts.
+     - medium
+     - The slot register also holds each slot's lookup decoded, one bit per
+       entry, so the merge starts from a register bit. An assertion holds
+       the decoded row to the binary lookup.
+     - Every bench run; setup of the routed top in sign-off
+       (runs/top-tracker-merge)
+   * - DR-22
+     - At 1.25 times the BIST load the bank's own drop was 0.97% on VDD and
+       0.84% on VSS against its share of 0.75%, west of the port memories,
+       where the write data buffers toggle in every cycle of March C-. The
+       rails between the M5 straps' via stacks, 5.4 um apart, took most of
+       it.
+     - medium
+     - The bank's M5 straps stand every 3.6 um.
+     - ``scripts/ir_load.sh probe_bank`` on the rebuilt bank
+       (runs/bank-grid-bist)

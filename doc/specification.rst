@@ -135,7 +135,9 @@ after it, while a bank's outputs settle about 190 ps after the clock edge.
 Up to four responses for one lookup can reach the tracker in one cycle. The
 tracker first merges the responses of one cycle that name the same lookup and
 then merges the result into the entry, so the order in which banks answer
-never changes the result.
+never changes the result. The register between the two merges holds each
+response's lookup both as a number and decoded, one bit per reorder entry, so
+that the second merge starts from a select bit and not from a 5-bit compare.
 
 Credits
 ~~~~~~~
@@ -652,8 +654,8 @@ guide, and each mode is timed on the new extraction.
 Power grid
 ----------
 
-Both levels use the same rails and lower straps. VSS and VDD straps run in
-pairs, and the pitch below is that of each pair.
+Both levels use the same rails, M6 straps and M5 strap width. VSS and VDD
+straps run in pairs, and the pitch below is that of each pair.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -669,7 +671,12 @@ pairs, and the pitch below is that of each pair.
      - 0.54
      - Row rails
    * - M5
-     - both
+     - bank
+     - 0.12, 0.072 apart
+     - 3.6
+     - Straps. They join the memories' M4 supply pins
+   * - M5
+     - top
      - 0.12, 0.072 apart
      - 5.4
      - Straps. They join the memories' M4 supply pins
@@ -703,6 +710,12 @@ of each rail. The wide, close M8 and M9 straps spread the bump current. Via
 arrays above M6 use explicit cut pitches (0.078 um for M6 to M7, 0.078 by
 0.156 um for M7 to M8 and 0.228 um for M8 to M9) to meet the cut spacing
 rules.
+
+The bank's M5 straps are closer than the top's because the rails between
+their via stacks took most of the bank's drop. At a 5.4 um pitch the bank
+dropped 0.97% on VDD at 1.25 times the BIST load, among the write data
+buffers west of the port memories, where every buffer toggles each cycle of
+March C-.
 
 The kit gives M8 and M9 no resistance, which stops the drop analysis. The
 final report and the project's drop check take their resistance from the
