@@ -289,3 +289,23 @@ files made the run.
      - 0 (routing); drc: none beyond the stock rules
      - 5,746 (top, cells outside the banks); 2,334.6 (bank)
      - release-1.0
+   * - Top with each slot's lookup registered decoded in the tracker and three repair rounds on the global route (b9eae44), bank of 02ac1dc
+     - ``coucal_pcl``
+     - GDS; sign-off run whole (SIGNOFF FAIL on levels, since the bank's report predates the tracker change; open: slack, electrical)
+     - -27.1 (est.)
+     - -228 (est.)
+     - -32.7 (est., fast)
+     - 0
+     - 0 (routing); drc: none beyond the stock rules
+     - 5,752 (cells outside the banks)
+     - top-tracker-merge
+   * - Bank with M5 straps every 3.6 um (files of 41ad691)
+     - ``probe_bank``
+     - GDS, views; sign-off run whole (SIGNOFF PASS)
+     - +43.3 (est.)
+     - 0
+     - +8.0 (est.)
+     - 0
+     - 0 (routing); drc: none beyond the stock rules
+     - 2,327.4
+     - bank-grid-bist

@@ -2,31 +2,31 @@ name,figure,value
 coucal_pcl,bench_bist_cycles,20856
 coucal_pcl,bench_latency_cycles,26
 coucal_pcl,bench_lookups_per_cycle,0.5
-coucal_pcl,cell_area_um2,5745.83
+coucal_pcl,cell_area_um2,5751.74
 coucal_pcl,core_area_um2,109460
 coucal_pcl,die_area_um2,111697
 coucal_pcl,excepted_endpoints,792
 coucal_pcl,exceptions,18
-coucal_pcl,hold_slack_ns,-0.035692
+coucal_pcl,hold_slack_ns,-0.032687
 coucal_pcl,max_delays_ns,32.4999
 coucal_pcl,period_ns,0.8333
-coucal_pcl,power_mw,181.959
-coucal_pcl,setup_slack_ns,-0.044294
-coucal_pcl,synth_cells,33634
-coucal_pcl,timed_endpoints,51464
-coucal_pcl,wire_length_um,632690
+coucal_pcl,power_mw,182.373
+coucal_pcl,setup_slack_ns,-0.027103
+coucal_pcl,synth_cells,32604
+coucal_pcl,timed_endpoints,52472
+coucal_pcl,wire_length_um,605541
 probe_bank,bench_bist_cycles,20856
 probe_bank,bench_latency_cycles,26
 probe_bank,bench_lookups_per_cycle,0.5
-probe_bank,cell_area_um2,2334.59
+probe_bank,cell_area_um2,2327.41
 probe_bank,core_area_um2,11354.2
 probe_bank,die_area_um2,12089.5
 probe_bank,excepted_endpoints,48
 probe_bank,exceptions,10
-probe_bank,hold_slack_ns,0.009089
+probe_bank,hold_slack_ns,0.008031
 probe_bank,period_ns,0.8333
-probe_bank,power_mw,26.1271
-probe_bank,setup_slack_ns,0.006581
+probe_bank,power_mw,26.1219
+probe_bank,setup_slack_ns,0.043294
 probe_bank,synth_cells,10446
 probe_bank,timed_endpoints,27964
-probe_bank,wire_length_um,122548
+probe_bank,wire_length_um,122512
