@@ -238,3 +238,17 @@ Where that run has not been made yet, the status table in the README says so.
      - The bank's M5 straps stand every 3.6 um.
      - ``scripts/ir_load.sh probe_bank`` on the rebuilt bank
        (runs/bank-grid-bist)
+   * - DR-23
+     - The functional modes timed the hop from a bank's ``scan_out`` to the
+       next flop's scan input. A bank chain ends in a lockup latch that
+       launches on the falling edge, so the hop had half of the 833 ps
+       period and missed by 27.1 ps from ``u_bank1`` on the routed top of
+       b9eae44, although ``scan_en`` is 0 in those modes and the flop never
+       takes the data. Only the paths from ``u_bank3`` had been dropped.
+     - low
+     - ``func``, ``capture`` and ``bist`` drop every path through the
+       banks' ``scan_out`` pins, with the reason beside the exception.
+       ``shift`` still times them.
+     - The top floorplan check, which fails if a bank's scan output reaches
+       any load but one scan input on ``scan_en``, and its bad-input case
+       (runs/top-eco-rounds)

@@ -383,6 +383,15 @@ Modes
 
 The test mode is a TAP register bit, synchronised onto ``clk``.
 
+In ``func``, ``capture`` and ``bist`` the paths from every bank's ``scan_out``
+pins are false. Each of those pins drives the scan input of exactly one top
+flop whose ``SE`` is on ``scan_en``, and ``scan_en`` is 0 in these modes. A bank
+chain ends in a lockup latch, so at 1.2 GHz the hop to the next flop would be
+timed in half a period that it never needs (27.1 ps short from ``u_bank1`` on
+the routed top of b9eae44). The ``shift`` mode times every such path, and the
+top floorplan check (``make top-check``) fails if a bank's scan output reaches
+any other load.
+
 Test
 ----
 

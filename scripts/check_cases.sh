@@ -199,9 +199,10 @@ run_bank_check_missing() {
     FLOW_SETUP=$root/flow/probe_bank/setup.tcl flow_openroad probe_bank "$root/scripts/check_floorplan.tcl" "$1"
 }
 
-# Top floorplan check with u_bank1 moved 1.5 um east
+# Top floorplan check with u_bank1 moved 1.5 um east and a gate on its scan output
 expect[top_check]='^check: [0-9]+ failures$
-^check: FAIL .*u_bank1'
+^check: FAIL .*u_bank1
+^check: FAIL chain 15: the scan output of u_bank1 reaches 2 loads'
 make_top_check() {
   edit_odb "$cases/check_top_check.tcl" "$CASES_TOP_RESULTS/3_place.odb" "$1/3_place.odb"
 }

@@ -292,6 +292,10 @@ for mode in "${modes[@]}"; do
               fail "$name: allowed endpoint $first shows no max-delay check, see $session/allowed.rpt"
             fi
             ;;
+          excepted_endpoints)
+            [[ $first =~ $number ]] || fail "$name: unparsed $key '$first'"
+            say "$name: $first scan inputs reached only from the banks' scan outputs, whose paths the SDC drops, see $session/excepted.rpt"
+            ;;
           physical_only_cells)
             say "$name: $first physical-only cells (taps, fillers, decaps) linked without a view"
             ;;

@@ -190,6 +190,24 @@ record unclocked_register_pins [dict get $counts unclocked]
 set allowed_endpoints {u_reset.u_core_sync.stage1*/D u_reset.u_axi_sync.stage1*/D}
 set others 0
 set report [open $session/allowed.rpt w]
+
+# Allow scan inputs reached only from a bank's scan outputs
+# The functional modes drop every path through the banks' scan outputs, since each ends on one
+# scan input whose SE is held low, and OpenSTA then lists that endpoint as unconstrained.
+proc bank_scan_only {name} {
+  set starts [get_fanin -to [get_pins $name] -startpoints_only -only_cells -flat]
+  if {[llength $starts] == 0} {
+    return 0
+  }
+  foreach cell $starts {
+    if {![string match u_bank* [get_full_name $cell]]} {
+      return 0
+    }
+  }
+  return 1
+}
+set excepted 0
+set excepted_report [open $session/excepted.rpt w]
 foreach name $unconstrained {
   set allowed 0
   foreach pattern $allowed_endpoints {
@@ -198,6 +216,11 @@ foreach name $unconstrained {
     }
   }
   if {!$allowed} {
+    if {[string match */SI $name] && [bank_scan_only $name]} {
+      puts $excepted_report $name
+      incr excepted
+      continue
+    }
     incr others
     continue
   }
@@ -210,6 +233,8 @@ foreach name $unconstrained {
   }
 }
 close $report
+close $excepted_report
+record excepted_endpoints $excepted
 record unconstrained_endpoints $others
 
 # Report the worst slack and total negative slack

@@ -6,13 +6,14 @@
 set_case_analysis 0 [get_ports scan_in*]
 set_case_analysis 0 [get_ports scan_out*]
 
-# Drop the path from the last bank's scan outputs
-# They reach only the scan inputs of the return flops beside the scan_out ports, which take
-# scan data only while scan_en is high, and scan_en is low in this mode. The shift mode times
-# the path, and the top floorplan check traces every chain from u_bank3 into a return flop's SI.
-# The synthesised netlist leaves the bank's scan outputs open until the chains are stitched, so
-# the path is dropped only where it exists.
-set last_bank_scan_nets [get_nets -quiet -of_objects [get_pins u_bank3/scan_out*]]
-if { [llength [get_pins -quiet -of_objects $last_bank_scan_nets -filter "direction == input"]] > 0 } {
-  set_false_path -through [get_pins u_bank3/scan_out*]
+# Drop the paths from the banks' scan outputs
+# Each reaches only the scan input (SI) of the next top flop in its chain, whose SE is on
+# scan_en, and scan_en is low in this mode. The chain leaves a bank through the bank's lockup
+# latch on the falling edge, so at 1.2 GHz the path would be timed in half a period that it never
+# needs. The shift mode times every one of them, and the top floorplan check traces each bank's
+# scan outputs into a single SI. The synthesised netlist leaves the banks' scan outputs open until
+# the chains are stitched, so the paths are dropped only where they exist.
+set bank_scan_nets [get_nets -quiet -of_objects [get_pins u_bank*/scan_out*]]
+if { [llength [get_pins -quiet -of_objects $bank_scan_nets -filter "direction == input"]] > 0 } {
+  set_false_path -through [get_pins u_bank*/scan_out*]
 }

@@ -55,7 +55,7 @@ run. The edits are the `check_*` files beside this guide.
 | `ir_load_bad_line` | IR drop, bank | a power file whose only line has no number | `IR FAIL` on line 2 |
 | `bank_check` | bank floorplan | placed bank with `u_match.u_ports_way0.u_macro` lifted 1.08 um | the macro that is not flush, and the count of failures |
 | `bank_check_missing` | bank floorplan | a placed database that does not exist | `ORD-0007` |
-| `top_check` | top floorplan | placed top with `u_bank1` moved 1.5 um east | a failure naming `u_bank1`, and the count of failures |
+| `top_check` | top floorplan | placed top with `u_bank1` moved 1.5 um east and a gate added on its `scan_out[15]` net | a failure naming `u_bank1`, the scan output that reaches two loads, and the count of failures |
 | `top_check_missing` | top floorplan | a placed database that does not exist | `ORD-0007` |
 
 The flat timing, four-state reset and IR cases run the repository's own
