@@ -208,14 +208,26 @@ if { $step == "repair" } {
   # was routed (runs/top-eco-guides).
   set_dont_use {*DFF* SDF* DHL* DLL* ICG*}
 
-  # Repair slew, capacitance, setup and hold
+  # Repair slew, capacitance, setup and hold in rounds
   # Setup in the test modes is repaired too, since shift times the scan
   # outputs against their port budget. The hold margin covers the short
-  # wires that new buffers get once routed.
-  repair_design -slew_margin 0 -cap_margin 0
-  repair_timing -setup -setup_margin 2 -verbose
-  repair_timing -hold -hold_margin 4 -max_buffer_percent 5 -verbose
-  eco_state "$mode, edited, new wires not routed"
+  # wires that new buffers get once routed. Inside a round the resizer
+  # estimates every net of a resized cell from placement, and a single round
+  # lost about 30 ps of its own gain once the routed extraction was read
+  # again (runs/top-eco-guides), so each round starts from that extraction.
+  # A round that changes no cell ends the repair.
+  for { set round 1 } { $round <= 3 } { incr round } {
+    set round_start [eco_cells]
+    repair_design -slew_margin 0 -cap_margin 0
+    repair_timing -setup -setup_margin 2 -verbose
+    repair_timing -hold -hold_margin 4 -max_buffer_percent 5 -verbose
+    eco_state "$mode, round $round, edited"
+    if { [eco_cells] == $round_start } {
+      break
+    }
+    eco_parasitics $block
+    eco_state "$mode, round $round, routed extraction read again"
+  }
 
   eco_legalize $block $before
   set changed 0
@@ -297,6 +309,100 @@ dict for {net_name misses} $slew_nets {
   }
 }
 eco_note "Route: [dict size $slew_nets] nets over the slew limit, $resized drivers upsized."
+
+# Split each net still over the slew limit where its route turns back
+# Where M7 over a bank is full, a bus bit is routed round the bank through the
+# column east of it on M2 and M3, about 185 um, and no driver size clears
+# it. A buffer goes in the guide cell inside the core and off the blocks that
+# lies farthest from every pin of the net, so each half takes about half of
+# the detour.
+report_check_types -max_slew -violators > $slew_report
+set split_nets [dict create]
+set stream [open $slew_report]
+while { [gets $stream line] >= 0 } {
+  if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name] } {
+    set pin [sta::find_pin $pin_name]
+    if { $pin != "NULL" } {
+      dict set split_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+}
+close $stream
+
+# Estimate every net from placement again
+# insert_buffer stops with EST-0104 on the mix of extracted and estimated nets,
+# and nothing below this point is timed.
+estimate_parasitics -placement
+set guides [dict create]
+set stream [open $results/route.guide]
+set current ""
+while { [gets $stream line] >= 0 } {
+  if { $line == "(" } {
+    continue
+  } elseif { $line == ")" } {
+    set current ""
+  } elseif { [llength $line] == 5 } {
+    if { $current != "" } {
+      dict lappend guides $current [lrange $line 0 3]
+    }
+  } else {
+    set name [string map {\\ ""} $line]
+    set current [expr { [dict exists $split_nets $name] ? $name : "" }]
+  }
+}
+close $stream
+set core [$block getCoreArea]
+set blocks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend blocks [$inst getBBox]
+  }
+}
+set split 0
+dict for {name unused} $split_nets {
+  set net [$block findNet $name]
+  if { $net == "NULL" || ![dict exists $guides $name] } {
+    continue
+  }
+  set ends {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend ends [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+  set best -1
+  foreach guide [dict get $guides $name] {
+    lassign $guide x1 y1 x2 y2
+    set x [expr { ($x1 + $x2) / 2 }]
+    set y [expr { ($y1 + $y2) / 2 }]
+    set blocked [expr { $x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax] }]
+    foreach box $blocks {
+      if { $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] } {
+        set blocked 1
+      }
+    }
+    if { $blocked } {
+      continue
+    }
+    set nearest ""
+    foreach end $ends {
+      set distance [expr { abs($x - [lindex $end 0]) + abs($y - [lindex $end 1]) }]
+      if { $nearest == "" || $distance < $nearest } {
+        set nearest $distance
+      }
+    }
+    if { $nearest > $best } {
+      set best $nearest
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+  }
+  if { $best <= 0 } {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets $name] -location $location \
+    -buffer_name eco_split_$split -net_name eco_split_net_$split
+  incr split
+}
+eco_note "Route: [dict size $split_nets] nets still over the slew limit, $split split by a buffer at their detour."
 
 eco_legalize $block $before
 
