@@ -638,21 +638,24 @@ M8. Over a bank the global router still leaves M7 about a third of its
 tracks, and about 700 nets cross ``u_bank0``, so M7 keeps its full capacity in
 the global route while M2 to M6 are reduced by a quarter.
 
-The routed top has an ECO stage (``make top-eco``), which is not yet on the
-way to the final database, because no routed ECO has yet improved every
-figure (run records top-eco and top-eco-guides). The routed top is extracted
-once. Each sign-off mode in turn (``func``, ``shift``, ``capture``,
-``bist``) is then repaired at the slow, typical and fast corners with its own
-constraints: ``repair_design``, setup repair with a 2 ps margin and hold
-repair with a 4 ps margin and at most 5% new buffers. The repair works on a
-copy without signal wires. A net keeps its routed extraction while it joins
-the same pins as before, and a net whose pins changed is estimated from
-placement. Only the new and resized cells are legalized. Repairing each mode
-with its own constraints covers the shift paths, which the flow's merged
-constraints missed.
+The final database of the top is that of its routed ECO stage (``make
+top-eco``). The routed top is extracted once. Each sign-off mode in turn
+(``func``, ``shift``, ``capture``, ``bist``) is then repaired at the slow,
+typical and fast corners with its own constraints: ``repair_design``, setup
+repair with a 2 ps margin and hold repair with a 4 ps margin and at most 5%
+new buffers. The repair works on a copy without signal wires. A net keeps its
+routed extraction while it joins the same pins as before, and a net whose
+pins changed is estimated from placement. Each mode is repaired in up to
+three rounds, and each round starts from the routed extraction read again,
+because the resizer judges its own edits on placement estimates (run record
+top-eco-rounds). Only the new and resized cells are legalized. Repairing
+each mode with its own constraints covers the shift paths, which the flow's
+merged constraints missed.
 
-The last step upsizes the drivers of nets still over the slew limit and
-routes the changed nets. Every other net keeps the guides of the flow's
+The last step upsizes the drivers of nets still over the slew limit. A net
+that is still over is a bus bit routed round a bank on M2 and M3, and it gets
+a buffer in the guide cell, inside the core and off the blocks, that lies
+farthest from its pins. The step then routes the changed nets. Every other net keeps the guides of the flow's
 global route, since a new global route of the whole top moved nets off M7 and
 left 418 slew misses. The global router's incremental mode routes a net again
 only where a pin has moved, so the step moves the changed cells 40 um towards

@@ -242,6 +242,23 @@ if { $step == "repair" } {
   exit
 }
 
+# Nets over the slew limit, with the pins over it on each
+proc eco_slew_nets { report } {
+  report_check_types -max_slew -violators > $report
+  set nets [dict create]
+  set stream [open $report]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name] } {
+      set pin [sta::find_pin $pin_name]
+      if { $pin != "NULL" } {
+        dict incr nets [get_full_name [get_nets -of_objects $pin]]
+      }
+    }
+  }
+  close $stream
+  return $nets
+}
+
 # Route step: count what the repair steps changed
 set touched [eco_touched_nets $block]
 eco_note "Route: $::eco_changed cells new, resized or moved, [dict size $touched] nets changed."
@@ -255,19 +272,7 @@ eco_note "Route: $::eco_changed cells new, resized or moved, [dict size $touched
 eco_parasitics $block
 eco_mode func
 set before [eco_cells]
-set slew_report $::env(REPORTS_DIR)/5_4_eco_slew_start.rpt
-report_check_types -max_slew -violators > $slew_report
-set slew_nets [dict create]
-set stream [open $slew_report]
-while { [gets $stream line] >= 0 } {
-  if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name] } {
-    set pin [sta::find_pin $pin_name]
-    if { $pin != "NULL" } {
-      dict incr slew_nets [get_full_name [get_nets -of_objects $pin]]
-    }
-  }
-}
-close $stream
+set slew_nets [eco_slew_nets $::env(REPORTS_DIR)/5_4_eco_slew_start.rpt]
 set resized 0
 dict for {net_name misses} $slew_nets {
   set driver [get_cells -quiet -of_objects [lindex [sta::net_driver_pins [sta::find_net $net_name]] 0]]
@@ -316,18 +321,7 @@ eco_note "Route: [dict size $slew_nets] nets over the slew limit, $resized drive
 # it. A buffer goes in the guide cell inside the core and off the blocks that
 # lies farthest from every pin of the net, so each half takes about half of
 # the detour.
-report_check_types -max_slew -violators > $slew_report
-set split_nets [dict create]
-set stream [open $slew_report]
-while { [gets $stream line] >= 0 } {
-  if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name] } {
-    set pin [sta::find_pin $pin_name]
-    if { $pin != "NULL" } {
-      dict set split_nets [get_full_name [get_nets -of_objects $pin]] 1
-    }
-  }
-}
-close $stream
+set split_nets [eco_slew_nets $::env(REPORTS_DIR)/5_4_eco_slew_split.rpt]
 
 # Estimate every net from placement again
 # insert_buffer stops with EST-0104 on the mix of extracted and estimated nets,

@@ -96,7 +96,7 @@ read_slang, Verilator, Icarus Verilog, KLayout, GNU make and ImageMagick's
 | `make bench-depth` | The sustained workload at `PROBE_QUEUE_DEPTH` 8 and 14 |
 | `make bench-faults` | Fifteen BIST runs, each with one memory fault chosen by plusarg (`tests/cases/memory_faults.txt`) |
 | `make bank-place`, `make top-place` | A level through placement |
-| `make top-eco` | The top's routed ECO: each sign-off mode repaired on its own extraction, then the changed nets routed along the flow's guides (`flow/coucal_pcl/eco.tcl`); not on the way to the final database, since its last run still missed setup by 38.5 ps (runs/top-eco-guides) |
+| `make top-eco` | The top's routed ECO, from which the final database is made: each sign-off mode repaired in rounds on its own extraction, the nets that detour round a bank split, then the changed nets routed along the flow's guides (`flow/coucal_pcl/eco.tcl`) |
 | `make bank-final`, `make top-final` | A level to a routed database and GDS |
 | `make views` | The hand-off views of both levels into `build/views/LEVEL`: GDS, LEF, Liberty at three corners, netlists with and without physical cells, SPEF, the four mode SDCs, then reads each back |
 | `make test-data` | The scan chain order, TAP codes and sequences and BIST run time from the routed netlists into `doc/test/` |
