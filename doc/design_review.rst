@@ -196,10 +196,12 @@ Where that run has not been made yet, the status table in the README says so.
        down the column east of the banks.
      - low
      - The routed ECO upsizes the drivers of such nets on the extracted
-       wires and buffers what remains.
-     - Sign-off ``electrical``: 10 pins over on the flow's route. In the
-       routed ECO the upsizing cleared 8 of 10, but the ECO is not used
-       (runs/top-eco)
+       wires and splits each net still over with a buffer in the column
+       beside the bank, where its route turns back.
+     - Sign-off ``electrical``: 18 pins over on the flow's route of the
+       rebuilt top and 1 after the routed ECO, a bus bit that was under the
+       limit on the estimate that chose the nets to split
+       (runs/top-eco-rounds)
    * - DR-20
      - Routed, the tree of the channel above ``u_bank3`` came 66 ps ahead
        of the register tree at the slow corner, although the two were
@@ -212,8 +214,8 @@ Where that run has not been made yet, the status table in the README says so.
        every value below the M5 estimate spreads the register tree's error
        further (runs/top-tracker-merge), so the M5 estimate stays. The
        routed ECO repairs the hold that the early channel trees cause.
-     - Fast-corner hold in sign-off after the routed ECO (runs/top-eco,
-       runs/top-eco-guides)
+     - Fast-corner hold in sign-off after the routed ECO: -1.2 ps on one
+       AXI input, and none of the channel stages (runs/top-eco-rounds)
    * - DR-21
      - The merge into the tracker's entries still missed setup by 35.9 ps
        after DR-16. The launch and capture clocks differ by 71 ps in the

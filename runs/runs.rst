@@ -309,3 +309,23 @@ files made the run.
      - 0 (routing); drc: none beyond the stock rules
      - 2,327.4
      - bank-grid-bist
+   * - Top ECO repair steps in three rounds, on the routed top of b9eae44 with the new scan-output exception (scratch, 6 threads, not routed)
+     - ``coucal_pcl``
+     - ECO repair steps
+     - +2.4 (est., ECO's own timing)
+     - 0
+     - +4.1 (est., ECO's own timing)
+     - not routed
+     - not routed
+     - not measured
+     - top-eco-rounds
+   * - Top with the bank of 41ad691, rebuilt from the clock step and finished by the routed ECO in rounds (ebafd8d)
+     - ``coucal_pcl``
+     - GDS; sign-off run whole (SIGNOFF OPEN: slack, electrical)
+     - +0.9 (est.)
+     - 0
+     - -1.2 (est., fast, 1 endpoint)
+     - 0
+     - 0 (routing); drc: none beyond the stock rules
+     - 5,748 (cells outside the banks)
+     - top-eco-rounds

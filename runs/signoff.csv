@@ -2,19 +2,19 @@ name,figure,value
 coucal_pcl,bench_bist_cycles,20856
 coucal_pcl,bench_latency_cycles,26
 coucal_pcl,bench_lookups_per_cycle,0.5
-coucal_pcl,cell_area_um2,5751.74
+coucal_pcl,cell_area_um2,5748.08
 coucal_pcl,core_area_um2,109460
 coucal_pcl,die_area_um2,111697
-coucal_pcl,excepted_endpoints,792
+coucal_pcl,excepted_endpoints,936
 coucal_pcl,exceptions,18
-coucal_pcl,hold_slack_ns,-0.032687
+coucal_pcl,hold_slack_ns,-0.001155
 coucal_pcl,max_delays_ns,32.4999
 coucal_pcl,period_ns,0.8333
-coucal_pcl,power_mw,182.373
-coucal_pcl,setup_slack_ns,-0.027103
+coucal_pcl,power_mw,182.311
+coucal_pcl,setup_slack_ns,0.000864
 coucal_pcl,synth_cells,32604
-coucal_pcl,timed_endpoints,52472
-coucal_pcl,wire_length_um,605541
+coucal_pcl,timed_endpoints,52328
+coucal_pcl,wire_length_um,600587
 probe_bank,bench_bist_cycles,20856
 probe_bank,bench_latency_cycles,26
 probe_bank,bench_lookups_per_cycle,0.5

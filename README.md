@@ -10,18 +10,16 @@ partition `probe_bank`, each with four 256-word memories.
 
 ![Routed top level, north at the top: trie memories in two rows, four banks below](runs/coucal_pcl_route.png)
 
-**Not signed off.** The bank signs off whole (SIGNOFF PASS, runs/bank-grid-bist).
-The top of b9eae44, built with the bank of 02ac1dc, gives SIGNOFF FAIL on its
-whole sign-off run (runs/top-tracker-merge): slack and electrical are open,
-and levels failed only because that bank's report predates the tracker's RTL
-change, which the bank's bench also reads. Setup misses by 27.1 ps at the
-slow corner (31 endpoints), hold by 32.7 ps at the fast corner, and 20 pins
-are over the slew limit. The routed ECO stage (`make top-eco`) has not been
-run on this top. On the top before it, it took hold from -35.7 to -2.7 ps and
-the slew misses from 10 to 2 (runs/top-eco-guides), so the final database is
-still the flow's route without it. The bank's M5 straps are now closer
-(41ad691), and the top has not yet been built with that bank. Open items
-stand in `signoff/pending`.
+**Not signed off.** The bank signs off whole (SIGNOFF PASS, run again on the
+files of ebafd8d with the same figures as in runs/bank-grid-bist). The top of
+ebafd8d, built with that bank and finished by the routed ECO, gives SIGNOFF
+OPEN on its whole sign-off run (runs/top-eco-rounds): 27 checks pass, and
+slack and electrical are open by one endpoint and one pin. Setup is met in
+every mode at both corners (+0.9 ps). Hold misses by 1.2 ps at the fast
+corner on one AXI input (`s_axi_wdata[24]` into `u_axi.write_data[24]`), and
+one pin is over the slew limit (`place14038/A`, 0.327 ns against 0.32 ns).
+Flat timing fails on that hold path and on a scan path into `u_bank0` in the
+functional modes (-1.0 ps). Open items stand in `signoff/pending`.
 
 Release 1.0 is commit b27c61a (runs/release-1.0). It was built from a clean
 clone by `make signoff SIGNOFF_RELEASE=1` and `make views`, and repeated the
@@ -46,25 +44,25 @@ on the memories' typical-only timing views.
 |---|---|---|---|
 | Sustained lookups | at least 0.5 a cycle | 0.5 at depths 8 and 14 | `make bench-depth` in the CI rehearsal, 566e14d |
 | Latency without contention | at most 28 cycles | 26 (eight tuples in one bank, and all 32) | sign-off bench, 1f56e34 |
-| BIST through the TAP | at most 25,000 cycles | 20,856 (bench); 20,508 on the routed netlists, no memory failing | sign-off bench and `scripts/bist_gates.sh`, top-tracker-merge, b9eae44 |
+| BIST through the TAP | at most 25,000 cycles | 20,856 (bench); 20,508 on the routed netlists, no memory failing | sign-off bench and `scripts/bist_gates.sh`, top-eco-rounds, ebafd8d |
 | BIST detects faulty memory cells | every injected fault reported for its memory alone | 15 of 15 faults (stuck at 0 and 1, transition, decoder, coupling in a trie, a rule and a port memory) on RTL and on the routed netlists of 7cf8de9 | `make bench-faults`, `scripts/bist_gates.sh --faults`, 1f56e34 |
 | Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass at both levels; bank survivors 16 and 90 (26 killed by the fault run) | CI rehearsal, 566e14d; mutant-survivors |
 | Four-state reset (Icarus) | no unknown control output | none | `scripts/reset_xcheck.sh` in the CI rehearsal, files of 41ad691 |
-| Bank timing | 0 ps | setup +43.3 / +229.1 ps, hold +30.0 / +8.0 ps, slow / fast (est.); flat timing met in every mode | bank-grid-bist and `scripts/flat_timing.sh`, 41ad691 |
+| Bank timing | 0 ps | setup +43.3 / +229.1 ps, hold +30.0 / +8.0 ps, slow / fast (est.); flat timing met in every mode | bank-grid-bist and `scripts/flat_timing.sh`, 41ad691; sign-off run again on the files of ebafd8d with the same setup and hold |
 | Top setup at placement | no worse than -42 ps | +4.3 ps (est.) | flow's placement repair, top-tracker-merge, b9eae44 |
-| Top setup and hold at global routing | 0 ps | setup -6.8 ps, hold +10.0 ps after three rounds of repair and reroute, 19 slew misses, no overflow | top-tracker-merge, b9eae44 |
-| Top setup and hold, routed | 0 ps | setup -27.1 ps (slow, 31 endpoints: a bank's scan output, the decode ahead of the tracker's slot register, the head entry's read), hold -32.7 ps (fast, 115 endpoints, the dispatcher's queue into its issue registers and the key input), -2.1 ps slow (est.) | sign-off, top-tracker-merge, b9eae44 |
-| Slew | at most 0.32 ns | 20 pins over at the slow corner (worst 0.388 ns) | sign-off, top-tracker-merge, b9eae44 |
-| Port register skew and clock pin slew | 5% of the period; 60 ps | both pass (sign-off `clocks`, clock pins up to 57.6 ps); flat, 31.4 ps on `clk` against 41.7 ps | sign-off and `scripts/flat_timing.sh`, top-tracker-merge, b9eae44 |
-| Outline | strip of about 5:1 | 4.90:1 | floorplan step and `make top-check`, top-tracker-merge, b9eae44 |
-| Channels | at most 12 um | 35 gaps beside blocks, widest 12.000 um (east of the banks 11.934 um) | `make top-check`, top-eco, c8ab365 (same floorplan at b9eae44, check passed) |
+| Top setup and hold at global routing | 0 ps | -117.8 ps on the flow's merged constraints after three rounds of repair and reroute, all of it the hop from `u_bank1`'s scan output that the sign-off modes drop (next worst -22.1 ps, `u_bank2/test_mode`); hold +10.0 ps; 22 slew misses; no overflow | top-eco-rounds, ebafd8d |
+| Top setup and hold, routed | 0 ps | before the ECO (its own timing): setup -10.3 ps, hold -33.2 ps; after it, in sign-off: setup +0.9 ps (slow), hold -1.2 ps (fast, one endpoint, `s_axi_wdata[24]` into `u_axi.write_data[24]`) (est.) | sign-off, top-eco-rounds, ebafd8d |
+| Slew | at most 0.32 ns | 1 pin over at the slow corner (`place14038/A`, 0.327 ns), against 18 on the flow's route | sign-off, top-eco-rounds, ebafd8d |
+| Port register skew and clock pin slew | 5% of the period; 60 ps | both pass (sign-off `clocks`: 34.3 ps on `clk` against 41.7 ps, clock pins up to 56.1 ps); flat, 32.8 ps on `clk` | sign-off and `scripts/flat_timing.sh`, top-eco-rounds, ebafd8d |
+| Outline | strip of about 5:1 | 4.90:1 | floorplan step and `make top-check`, top-eco-rounds, ebafd8d (placement of b9eae44) |
+| Channels | at most 12 um | 35 gaps beside blocks, widest 12.000 um (east of the banks 11.934 um) | `make top-check`, top-eco-rounds, ebafd8d (placement of b9eae44) |
 | Bank utilization | 54% | 54.0% at the floorplan, 57.6% routed | bank-grid-bist, 41ad691 |
-| Pin sides and SLVT share | key west, result east in the northern third, rest north; at most 32% | met; top 11.9% placed, bank 18.3% synthesised | `make top-check`, top-tracker-merge, b9eae44; bank-first-synthesis |
-| Scan chains | 16, within eight flops | 16 chains of 1,172 to 1,175 flops (363 to 364 at the top), 70 lockup latches at the top; shift through every chain of the routed netlists passes | `make top-check` and `scripts/scan_shift.sh`, top-tracker-merge, b9eae44 |
-| Static drop, sign-off load | 0.6% bank, 1.8% top | bank 0.25% VDD, 0.25% VSS; top 0.71% VDD, 1.15% VSS | bank-grid-bist, 41ad691; sign-off `ir`, top-tracker-merge, b9eae44 |
-| Static drop at 1.25 times the heavier load (BIST) | 0.75% bank, 2.25% top, 3% in all | bank 0.37% VDD, 0.38% VSS (41ad691); top 0.79% and 0.97%; 1.72% and 1.81% in all with the bank of 02ac1dc (0.97% and 0.84%), not yet measured with the new bank | `scripts/bist_power.sh` and `scripts/ir_load.sh`, bank-grid-bist and top-tracker-merge |
-| DRC, LVS, routing | clean | top: no violation after detailed routing (605,541 um); LVS, routing and drc pass | top-tracker-merge, b9eae44 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF FAIL (levels, through the bank report that predates the tracker change; open: slack, electrical) | bank-grid-bist, 41ad691; top-tracker-merge, b9eae44 |
+| Pin sides and SLVT share | key west, result east in the northern third, rest north; at most 32% | met; top 11.9% placed, bank 18.3% synthesised | `make top-check`, top-eco-rounds, ebafd8d; bank-first-synthesis |
+| Scan chains | 16, within eight flops | 16 chains of 1,172 to 1,175 flops (363 to 364 at the top), 70 lockup latches at the top; shift through every chain of the routed netlists passes | `make top-check` and `scripts/scan_shift.sh`, top-eco-rounds, ebafd8d |
+| Static drop, sign-off load | 0.6% bank, 1.8% top | bank 0.25% VDD, 0.25% VSS; top 0.71% VDD, 1.15% VSS | sign-off `ir`, bank-grid-bist (run again at ebafd8d) and top-eco-rounds, ebafd8d |
+| Static drop at 1.25 times the heavier load (BIST) | 0.75% bank, 2.25% top, 3% in all | bank 0.37% VDD, 0.38% VSS; top 0.79% VDD (lookups) and 0.97% VSS (BIST); in all 1.12% VDD and 1.34% VSS (BIST) | `scripts/bist_power.sh` and `scripts/ir_load.sh`, top-eco-rounds, ebafd8d |
+| DRC, LVS, routing | clean | top: no violation after the ECO's detailed route (600,587 um); LVS, routing and drc pass | top-eco-rounds, ebafd8d |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF OPEN (27 checks pass; open: slack, one hold endpoint at -1.2 ps; electrical, one pin over the slew limit) | bank-grid-bist, run again at ebafd8d; top-eco-rounds, ebafd8d |
 | Release bars | nothing open | bank SIGNOFF FAIL at b27c61a (gate-level fault run), SIGNOFF PASS at cc68010 on the same database; top SIGNOFF FAIL (slack, electrical, levels) | release-1.0, b27c61a and cc68010 |
 
 The specification's clock-path slew limit is not set in the constraints

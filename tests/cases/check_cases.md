@@ -94,6 +94,14 @@ the BIST simulation.
 | `reset_xcheck_syntax` | 1 | 0 | `key_hash.sv:3: syntax error` |
 | `ir_load_bad_line` | 1 | 0 | `line 2 cannot be read` |
 
+The top floorplan check later learned to trace every bank's scan outputs, and
+its case gained a gate on `u_bank1/scan_out[15]`. That case alone was run
+again on the placed top of b9eae44: it failed as expected in 51 s, with
+`check: FAIL chain 15: the scan output of u_bank1 reaches 2 loads, not one SI`
+beside the failure for the moved bank. The flat timing case was run again
+after the check learned to accept scan inputs behind the banks, and failed as
+expected in 183 s (`func/SS` setup -156.706 ps).
+
 On the same inputs without the edits, the bank's scan shift, flat timing and
 floorplan check, the four-state reset and the top IR drop passed. The
 unedited bank had 6.581 ps of functional setup slack at the slow corner, and
