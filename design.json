@@ -75,6 +75,8 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_tap",
+      "+test=bist_reset",
+      "+test=tap_update_edge",
       "+test=reset_min",
       "+test=tables",
       "+test=commit_load",

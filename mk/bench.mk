@@ -4,7 +4,8 @@ BENCH_DIR    := build/bench
 BENCH_RTL    := rtl/coucal_pkg.sv $(filter-out rtl/coucal_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_FILES  := model/coucal_model.sv tb/coucal_tb.sv
 BENCH_CELLS  := tb/icg_cell.v
-BENCH_TESTS  := workload latency bist reset_core reset_axi reset_tap reset_min tables commit_load random
+BENCH_TESTS  := workload latency bist reset_core reset_axi reset_tap reset_min tables commit_load random bist_reset \
+	tap_update_edge
 BENCH_PERIOD := 0.8333
 BENCH_JOBS   ?= 4
 BENCH_MACROS := $(sort $(wildcard tb/memories/*.v))

@@ -39,12 +39,10 @@ module mbist_engine #(
   logic                     descending;
 
   // Detect start
+  // start_previous follows start through a reset too, so a request that is still high when the
+  // reset ends is not taken again. Only a rise seen out of reset starts a run.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      start_previous <= 1'b0;
-    end else begin
-      start_previous <= start;
-    end
+    start_previous <= start;
   end
 
   assign start_edge = start && !start_previous;

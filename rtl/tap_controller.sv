@@ -108,7 +108,8 @@ module tap_controller (
   end
 
   // Step the state machine
-  // tap_reset is a register of its own because it crosses into clk.
+  // tap_reset rises on the edge that enters Test-Logic-Reset. It resets the test logic at once and
+  // crosses into clk, so it is a register of its own.
   always_ff @(posedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
       state <= TEST_LOGIC_RESET;
@@ -119,20 +120,23 @@ module tap_controller (
     end
   end
 
-  // Shift and update the instruction
+  // Shift the instruction
   always_ff @(posedge tap_tck or negedge tap_trst_n) begin
     if (!tap_trst_n) begin
       instruction_shift <= IR_CAPTURE;
+    end else if (state == CAPTURE_IR) begin
+      instruction_shift <= IR_CAPTURE;
+    end else if (state == SHIFT_IR) begin
+      instruction_shift <= {tap_tdi, instruction_shift[3:1]};
+    end
+  end
+
+  // Update the instruction on the falling edge
+  always_ff @(negedge tap_tck or posedge tap_reset) begin
+    if (tap_reset) begin
       instruction <= IDCODE;
-    end else begin
-      case (state)
-        TEST_LOGIC_RESET: instruction <= IDCODE;
-        CAPTURE_IR:       instruction_shift <= IR_CAPTURE;
-        SHIFT_IR:         instruction_shift <= {tap_tdi, instruction_shift[3:1]};
-        UPDATE_IR:        instruction <= instruction_shift;
-        default: begin
-        end
-      endcase
+    end else if (state == UPDATE_IR) begin
+      instruction <= instruction_shift;
     end
   end
 
@@ -170,11 +174,9 @@ module tap_controller (
     end
   end
 
-  // Update test mode
-  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
-    if (!tap_trst_n) begin
-      test_mode <= 1'b0;
-    end else if (state == TEST_LOGIC_RESET) begin
+  // Update test mode on the falling edge
+  always_ff @(negedge tap_tck or posedge tap_reset) begin
+    if (tap_reset) begin
       test_mode <= 1'b0;
     end else if (state == UPDATE_DR && instruction == TEST_MODE) begin
       test_mode <= data_shift[0];
@@ -182,16 +184,13 @@ module tap_controller (
   end
 
   // Request a BIST run
-  // A done left from the last run clears a new request after one TCK period, which clk still sees since it is many times faster.
-  always_ff @(posedge tap_tck or negedge tap_trst_n) begin
-    if (!tap_trst_n) begin
+  // The request is high from the falling edge in Update-DR to the next falling edge, and the core
+  // starts a run on its rise. With TCK stopped in between it stays high, and the core takes it once.
+  always_ff @(negedge tap_tck or posedge tap_reset) begin
+    if (tap_reset) begin
       bist_request <= 1'b0;
-    end else if (state == TEST_LOGIC_RESET) begin
-      bist_request <= 1'b0;
-    end else if (state == UPDATE_DR && instruction == BIST_START && data_shift[0]) begin
-      bist_request <= 1'b1;
-    end else if (running_stable || done_stable) begin
-      bist_request <= 1'b0;
+    end else begin
+      bist_request <= (state == UPDATE_DR) && (instruction == BIST_START) && data_shift[0];
     end
   end
 

@@ -847,10 +847,10 @@ def read_tap(root):
     width = need(re.search(r"logic\s*\[(\d+):0\]\s*instruction_shift\s*;", text), "instruction_shift", where)
     ir_length = int(width.group(1)) + 1
     shift_width = int(need(re.search(r"logic\s*\[(\d+):0\]\s*data_shift\s*;", text), "data_shift", where).group(1)) + 1
-    reset_instruction = need(re.search(r"TEST_LOGIC_RESET\s*:\s*instruction\s*<=\s*(\w+)\s*;", text),
+    reset_instruction = need(re.search(r"if\s*\(\s*tap_reset\s*\)\s*begin\s*instruction\s*<=\s*(\w+)\s*;", text),
                              "the instruction loaded in Test-Logic-Reset", where).group(1)
-    capture_name = need(re.search(r"CAPTURE_IR\s*:\s*instruction_shift\s*<=\s*(\w+)\s*;", text),
-                        "the instruction capture value", where).group(1)
+    capture_name = need(re.search(r"state\s*==\s*CAPTURE_IR\s*\)\s*begin\s*instruction_shift\s*<=\s*(\w+)\s*;",
+                                  text), "the instruction capture value", where).group(1)
 
     # Read each data register
     captured = need(re.search(r"case\s*\(\s*instruction\s*\)(.*?)endcase", text, re.S), "the capture case", where)
@@ -869,6 +869,9 @@ def read_tap(root):
         condition = match.group(2).strip().lstrip("&").strip()
         effect = f"{match.group(3)} <= {match.group(4).strip()}"
         updates[match.group(1)] = f"{effect} if {condition}" if condition else effect
+    for match in re.finditer(r"(\w+)\s*<=\s*\(\s*state\s*==\s*UPDATE_DR\s*\)\s*&&\s*"
+                             r"\(\s*instruction\s*==\s*(\w+)\s*\)\s*&&\s*([^;]+);", text):
+        updates[match.group(2)] = f"{match.group(1)} <= 1'b1 if {match.group(3).strip()}, for one TCK cycle"
     instructions = sorted({label for label in list(lengths) + list(captures) + list(updates) + [reset_instruction]
                            if label != "default"}, key=lambda label: params.get(label, (0, 0))[0])
     for label in instructions:

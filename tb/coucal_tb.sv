@@ -22,6 +22,10 @@ module coucal_tb;
   localparam int CUT_RESPONSE_LAG = 4;
   localparam int TCK_CYCLES = 24;
   localparam int BIST_LIMIT = 25000;
+  localparam int BIST_SHORTEST = 20480;
+
+  // Long enough for a run started by mistake to show as running and then as done
+  localparam int QUIET_CYCLES = BIST_LIMIT + 1000;
   localparam real WATCHDOG_NS = 400000.0;
 
   // Ports
@@ -170,10 +174,13 @@ module coucal_tb;
   end
 
   // Test clock on an odd phase
+  // Setting tck_held drops the rising edges, so TCK stops low on its own grid and resumes in phase.
+  logic tck_held = 1'b0;
+
   initial begin : test_clock
     #7.3;
     forever begin
-      #10.0 tap_tck = 1'b1;
+      #10.0 if (!tck_held) tap_tck = 1'b1;
       #10.0 tap_tck = 1'b0;
     end
   end
@@ -1106,6 +1113,31 @@ module coucal_tb;
       tap_instruction = IR_IDCODE;
     endtask
 
+    // Stop TCK low after its next falling edge and note the clk cycle of that edge
+    static task automatic tap_hold(output int fall_cycle);
+      @(negedge tap_tck);
+      fall_cycle = cycle;
+      tck_held = 1'b1;
+    endtask
+
+    // Run TCK again and return after its first rising edge
+    static task automatic tap_release();
+      tck_held = 1'b0;
+      @(posedge tap_tck);
+    endtask
+
+    // Shift one bit into the data register from Run-Test/Idle and stop TCK after the falling edge in Update-DR
+    static task automatic tap_update_held(logic value, output int update_cycle);
+      logic tdo;
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      tap_step(1'b1, value, tdo);
+      tap_step(1'b1, 1'b0, tdo);
+      tms_request = 1'b0;
+      tap_hold(update_cycle);
+    endtask
+
     static task automatic check_idcode();
       logic [63:0] data;
       int update_cycle;
@@ -1199,6 +1231,84 @@ module coucal_tb;
         end
       end
       fail($sformatf("BIST not done after %0d cycles, STATUS %h", limit_cycles, status));
+    endtask
+
+    // Poll STATUS until it reads the value given, and return the edge of that read or -1
+    static task automatic status_wait(logic [31:0] expected, int limit_cycles, string what, output int seen_edge);
+      int start;
+      logic [31:0] status;
+      start = cycle;
+      status = 'x;
+      seen_edge = -1;
+      while (cycle - start < limit_cycles) begin
+        raw_read(ADDR_STATUS, status);
+        if (status === expected) begin
+          seen_edge = read_response_edge;
+          return;
+        end
+      end
+      fail($sformatf("%s: STATUS %h after %0d cycles, expected %h", what, status, limit_cycles, expected));
+    endtask
+
+    // Poll STATUS for a number of cycles, failing once if it leaves the value given and logging later changes
+    static task automatic status_steady(logic [31:0] expected, int cycles, string what);
+      int start;
+      logic [31:0] status;
+      logic [31:0] last;
+      logic left;
+      start = cycle;
+      last = expected;
+      left = 1'b0;
+      while (cycle - start < cycles) begin
+        raw_read(ADDR_STATUS, status);
+        if (status !== last) begin
+          if (!left)
+            fail($sformatf("%s: STATUS %h %0d cycles in, expected %h throughout %0d cycles", what, status,
+                           read_response_edge - start, expected, cycles));
+          else
+            $display("coucal_tb: %s: STATUS %h %0d cycles in", what, status, read_response_edge - start);
+          last = status;
+          left = 1'b1;
+        end
+      end
+      if (!left) $display("coucal_tb: %s: STATUS held %h for %0d cycles", what, expected, cycle - start);
+    endtask
+
+    // Write a trie entry through all three staging registers and require OKAY for the command
+    static task automatic trie_store(logic [31:0] index_value, logic [31:0] bitmap, logic [31:0] child, string what);
+      logic [1:0] response;
+      logic done;
+      reg_write(ADDR_TRIE_INDEX, index_value);
+      reg_write(ADDR_TRIE_BITMAP, bitmap);
+      reg_write(ADDR_TRIE_CHILD, child);
+      axi_acquire();
+      axi_write_raw(ADDR_TRIE_COMMAND, 32'd1, 4'hF, response, done);
+      axi_busy = 1'b0;
+      if (response === RESP_OKAY) model.write_register(ADDR_TRIE_COMMAND, 32'd1);
+      else fail($sformatf("%s: write of trie entry %h answered %b, expected OKAY", what, index_value, response));
+    endtask
+
+    // Read a trie entry back and compare it with the value given
+    static task automatic trie_expect(logic [31:0] index_value, logic [31:0] bitmap, logic [31:0] child, string what);
+      logic [31:0] data;
+      logic [1:0] response;
+      logic done;
+      reg_write(ADDR_TRIE_INDEX, index_value);
+      axi_acquire();
+      axi_write_raw(ADDR_TRIE_COMMAND, 32'd2, 4'hF, response, done);
+      axi_busy = 1'b0;
+      if (response !== RESP_OKAY)
+        fail($sformatf("%s: read of trie entry %h answered %b, expected OKAY", what, index_value, response));
+      raw_read(ADDR_TRIE_BITMAP, data);
+      if (data !== bitmap)
+        fail($sformatf("%s: trie entry %h reads bitmap %h, expected %h", what, index_value, data, bitmap));
+      model.trie_bitmap = data;
+      raw_read(ADDR_TRIE_CHILD, data);
+      if (data !== child)
+        fail($sformatf("%s: trie entry %h reads child %h, expected %h", what, index_value, data, child));
+      model.trie_child = data;
+      model.trie_staging_known = 1'b1;
+      $display("coucal_tb: %s: trie entry %h reads bitmap %h, child %h", what, index_value, model.trie_bitmap, data);
     endtask
 
     // Resets
@@ -1777,6 +1887,179 @@ module coucal_tb;
       set_enable(1'b1);
       send_flows(150, 1);
       drain("after TAP reset");
+    endtask
+
+    static task automatic test_bist_reset();
+      logic [31:0] status;
+      logic [1:0] response;
+      logic done;
+      int update_cycle;
+      int fall_cycle;
+      int seen_edge;
+      int done_cycle;
+      int cycles;
+      int accepted;
+
+      // Run with TCK stopped once it reaches Run-Test/Idle
+      request_bist(update_cycle);
+      tap_hold(fall_cycle);
+      $display("coucal_tb: BIST requested at cycle %0d, TCK stopped from cycle %0d", update_cycle, fall_cycle);
+      wait_bist_done(40000, done_cycle, status);
+      if (status !== 32'd2) fail($sformatf("STATUS %h at the end of the run, expected 00000002", status));
+      $display("coucal_tb: run done %0d cycles after Update-DR", done_cycle - update_cycle);
+      model.finish_bist();
+      enable_clear_cycle = cycle;
+      bist_close_edge = 1 << 30;
+
+      // Core reset after the run, with one entry written
+      trie_store(32'h0000_0007, 32'h0000_1234, 32'h0000_0103, "entry before the core reset");
+      $display("coucal_tb: core reset after the run at cycle %0d", cycle);
+      core_reset(4);
+      status_steady(32'd0, QUIET_CYCLES, "after the core reset");
+      trie_expect(32'h0000_0007, 32'h0000_1234, 32'h0000_0103, "entry written before the core reset");
+
+      // Hold a result so that the next run stays pending
+      set_enable(1'b1);
+      ready_mode = 2;
+      accepted = accept_count;
+      send(random_key());
+      wait (accept_count > accepted);
+      wait_cycles(40);
+      if (result_valid !== 1'b1) fail("no result waiting before the second request");
+      tap_release();
+      request_bist(update_cycle);
+      tap_hold(fall_cycle);
+      wait_cycles(300);
+
+      // Core reset with the run pending
+      // A refused table command shows that the request reached the core, and the result still waiting shows
+      // that the run cannot have started.
+      raw_read(ADDR_STATUS, status);
+      if (status !== 32'd1) fail($sformatf("STATUS %h with the run pending, expected 00000001", status));
+      axi_acquire();
+      axi_write_raw(ADDR_TRIE_COMMAND, 32'd2, 4'hF, response, done);
+      axi_busy = 1'b0;
+      if (response !== RESP_SLVERR)
+        fail($sformatf("trie command with the run pending answered %b, expected SLVERR", response));
+      if (result_valid !== 1'b1 || outstanding.size() != 1)
+        fail($sformatf("result_valid %b with %0d results outstanding while the run is pending, expected 1 and 1",
+                       result_valid, outstanding.size()));
+      $display("coucal_tb: run pending with STATUS %h, core reset at cycle %0d", status, cycle);
+      core_reset(4);
+      ready_mode = 0;
+      trie_store(32'h0000_1155, 32'h5500_00AA, 32'h0000_0105, "entry after the reset of a pending run");
+      status_steady(32'd0, QUIET_CYCLES, "after the reset of a pending run");
+      trie_expect(32'h0000_1155, 32'h5500_00AA, 32'h0000_0105, "entry after the reset of a pending run");
+
+      // Core reset in the middle of a run
+      tap_release();
+      request_bist(update_cycle);
+      tap_hold(fall_cycle);
+      status_wait(32'd1, 1000, "run after the third request", seen_edge);
+      wait_cycles(3000);
+      raw_read(ADDR_STATUS, status);
+      if (status !== 32'd1)
+        fail($sformatf("STATUS %h %0d cycles after Update-DR, expected 00000001", status, read_response_edge - update_cycle));
+      $display("coucal_tb: run in progress for %0d cycles, core reset at cycle %0d", cycle - seen_edge, cycle);
+      core_reset(4);
+      model.forget_tables();
+      trie_store(32'h0001_27F0, 32'h8001_0002, 32'h0000_010E, "entry after a reset during the run");
+      status_steady(32'd0, QUIET_CYCLES, "after a reset during the run");
+      trie_expect(32'h0001_27F0, 32'h8001_0002, 32'h0000_010E, "entry after a reset during the run");
+
+      // One more request with TCK running gives exactly one run
+      tap_release();
+      request_bist(update_cycle);
+      $display("coucal_tb: BIST requested at cycle %0d with TCK running", update_cycle);
+      status_wait(32'd1, 1000, "run after the last request", seen_edge);
+      wait_bist_done(40000, done_cycle, status);
+      if (status !== 32'd2) fail($sformatf("STATUS %h at the end of the run, expected 00000002", status));
+      cycles = done_cycle - update_cycle;
+      $display("coucal_tb: run done %0d cycles after Update-DR", cycles);
+      if (cycles < BIST_SHORTEST || cycles > BIST_LIMIT)
+        fail($sformatf("run took %0d cycles, expected %0d to %0d", cycles, BIST_SHORTEST, BIST_LIMIT));
+      model.finish_bist();
+      enable_clear_cycle = cycle;
+      bist_close_edge = 1 << 30;
+      status_steady(32'd2, QUIET_CYCLES, "after the last run");
+      trie_expect(32'h0000_0007, 32'h0, 32'h0, "entry after the last run");
+      trie_expect(32'h0001_27F0, 32'h0, 32'h0, "entry after the last run");
+    endtask
+
+    static task automatic test_tap_update_edge();
+      logic [31:0] status;
+      logic [1:0] response;
+      logic done;
+      logic previous;
+      logic tdo;
+      int update_cycle;
+      int fall_cycle;
+      int seen_edge;
+      int done_cycle;
+
+      // BIST_START with TCK stopped in Update-DR
+      $display("coucal_tb: BIST_START with TCK stopped in Update-DR");
+      tap_load(IR_BIST_START);
+      tap_update_held(1'b1, update_cycle);
+      model.bist_active = 1'b1;
+      bist_close_edge = update_cycle + TCK_CYCLES;
+      status_wait(32'd1, 300, "BIST_START with TCK stopped in Update-DR", seen_edge);
+
+      // Let TCK run again if the request was not taken, so that the cases below start from a finished run
+      if (seen_edge >= 0) $display("coucal_tb: run started %0d cycles after the falling edge", seen_edge - update_cycle);
+      else tap_release();
+      wait_bist_done(40000, done_cycle, status);
+      if (status !== 32'd2) fail($sformatf("STATUS %h at the end of the run, expected 00000002", status));
+      model.finish_bist();
+      enable_clear_cycle = cycle;
+      bist_close_edge = 1 << 30;
+      if (tck_held) tap_release();
+      status_steady(32'd2, 1000, "after TCK runs again");
+
+      // TEST_MODE with TCK stopped in Update-DR
+      $display("coucal_tb: TEST_MODE with TCK stopped in Update-DR");
+      reg_write(ADDR_TRIE_INDEX, 32'h0000_1064);
+      reg_write(ADDR_TRIE_BITMAP, 32'h5A5A_0000);
+      reg_write(ADDR_TRIE_CHILD, 32'h0);
+      tap_load(IR_TEST_MODE);
+      tap_update_held(1'b1, fall_cycle);
+      wait_cycles(200);
+      axi_acquire();
+      axi_write_raw(ADDR_TRIE_COMMAND, 32'd1, 4'hF, response, done);
+      axi_busy = 1'b0;
+      if (response !== RESP_OKAY && response !== RESP_SLVERR)
+        fail($sformatf("trie write in test mode answered %b, expected OKAY or SLVERR", response));
+      $display("coucal_tb: trie write %0d cycles after the falling edge answered %b", write_response_edge - fall_cycle,
+               response);
+      tap_release();
+      tap_test_mode(1'b0, previous);
+      if (previous !== 1'b1) fail($sformatf("test mode captured %b after the held update, expected 1", previous));
+      wait_cycles(20);
+      trie_expect(32'h0000_1064, 32'h0, 32'h0, "entry written in test mode");
+
+      // Test-Logic-Reset with TCK stopped there
+      $display("coucal_tb: Test-Logic-Reset with TCK stopped there");
+      reg_write(ADDR_TRIE_INDEX, 32'h0001_20C8);
+      reg_write(ADDR_TRIE_BITMAP, 32'h3C3C_0000);
+      reg_write(ADDR_TRIE_CHILD, 32'h0);
+      tap_test_mode(1'b1, previous);
+      wait_cycles(20);
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b1, 1'b0, tdo);
+      tms_request = 1'b0;
+      tap_hold(fall_cycle);
+      tap_instruction = IR_IDCODE;
+      wait_cycles(200);
+      axi_acquire();
+      axi_write_raw(ADDR_TRIE_COMMAND, 32'd1, 4'hF, response, done);
+      axi_busy = 1'b0;
+      if (response === RESP_OKAY) model.write_register(ADDR_TRIE_COMMAND, 32'd1);
+      else fail($sformatf("trie write after Test-Logic-Reset answered %b, expected OKAY", response));
+      trie_expect(32'h0001_20C8, 32'h3C3C_0000, 32'h0, "entry written after Test-Logic-Reset");
+      tap_release();
+      tap_test_mode(1'b0, previous);
+      if (previous !== 1'b0) fail($sformatf("test mode captured %b after Test-Logic-Reset, expected 0", previous));
     endtask
 
     // Restore one mask, with the write waiting through the core reset when there was one, and look up a key
@@ -2379,6 +2662,8 @@ module coucal_tb;
       "reset_core": bench::test_reset_core();
       "reset_axi": bench::test_reset_axi();
       "reset_tap": bench::test_reset_tap();
+      "bist_reset": bench::test_bist_reset();
+      "tap_update_edge": bench::test_tap_update_edge();
       "reset_min": bench::test_reset_min();
       "tables": bench::test_tables();
       "commit_load": bench::test_commit_load();
