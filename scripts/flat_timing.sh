@@ -296,6 +296,12 @@ for mode in "${modes[@]}"; do
             [[ $first =~ $number ]] || fail "$name: unparsed $key '$first'"
             say "$name: $first scan inputs reached only from the banks' scan outputs, whose paths the SDC drops, see $session/excepted.rpt"
             ;;
+          scan_en)
+            [[ $second =~ $number ]] || fail "$name: unparsed scan_en $first slack '$second'"
+            value[scan_en_$first]=$second
+            say "$name: scan_en $first slack $second ps at $third, see $session/scan_en_$first.rpt"
+            below "$second" 0 && fail "$name: scan_en $first slack $second ps"
+            ;;
           physical_only_cells)
             say "$name: $first physical-only cells (taps, fillers, decaps) linked without a view"
             ;;
@@ -333,6 +339,9 @@ for mode in "${modes[@]}"; do
     fi
     if [[ ${value[unconstrained_endpoints]:-0} != 0 ]]; then
       fail "$name: ${value[unconstrained_endpoints]} endpoints are unconstrained, see $session/checks.rpt"
+    fi
+    if [[ $mode == shift ]] && [[ -z ${value[scan_en_setup]:-} || -z ${value[scan_en_hold]:-} ]]; then
+      fail "$name: no scan_en setup or hold check"
     fi
     if [[ $mode == func ]] && ((skews == 0)); then
       fail "$name: no port register found for the skew check"

@@ -257,6 +257,22 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 2 > $session/hold.rpt
 
+# Time scan_en in shift
+# Each check's slack bounds the time from a shift edge to the next capture edge (setup) and how
+# early scan_en may rise after a capture edge (hold).
+if {$mode eq "shift"} {
+  note "timing scan_en"
+  foreach {side check} {max setup min hold} {
+    set path [lindex [find_timing_paths -from [get_ports scan_en] -path_delay $side] 0]
+    if {$path eq ""} {
+      error "no $check path from scan_en"
+    }
+    record scan_en $check [format %.3f [get_property $path slack]] [get_full_name [get_property $path endpoint]]
+    report_checks -from [get_ports scan_en] -path_delay $side -format full_clock_expanded -digits 3 \
+      > $session/scan_en_$check.rpt
+  }
+}
+
 # Measure the port registers' clock arrival
 # A register's arrival is taken midway between its early and late arrival, at the edge that
 # clocks it, less that edge's time in the waveform.

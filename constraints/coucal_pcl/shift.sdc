@@ -5,8 +5,8 @@ set clk_period 10000
 set s_axi_aclk_period 10000
 source [file join [file dirname [info script]] clocks.sdc]
 
-# Hold scan enable and test mode high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
+# Hold test mode high while the chains shift
+# scan_en stays free, so that its paths to the scan flops and clock gates are timed.
 set test_mode 1
 source [file join [file dirname [info script]] test_mode.sdc]
 
