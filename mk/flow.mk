@@ -184,6 +184,7 @@ else
 probe_bank_VARIANT := base
 endif
 probe_bank_SDC ?= $(CURDIR)/constraints/probe_bank/flow.sdc
+probe_bank_CORES ?= 8
 probe_bank_VIEW_STAGE ?= 6_final
 probe_bank_SOURCES := $(wildcard $(CURDIR)/rtl/coucal_pkg.sv $(CURDIR)/rtl/probe_bank.sv \
 	$(CURDIR)/rtl/probe_queue.sv $(CURDIR)/rtl/key_hash.sv $(CURDIR)/rtl/bucket_match.sv \
@@ -205,6 +206,14 @@ bank-image: probe_bank-image
 bank-cts: probe_bank-cts
 bank-route: probe_bank-route
 bank-final: probe_bank-final
+
+# The same check with the SLVT share of the routed bank as well
+.PHONY: bank-check-routed
+bank-check-routed: $(probe_bank_RESULTS)/3_place.odb $(probe_bank_RESULTS)/6_final.odb
+	@echo "flow: probe_bank floorplan and scan check, SLVT share placed and routed"
+	FLOW_ODB=$(probe_bank_RESULTS)/3_place.odb FLOW_FLOORPLAN_ODB=$(probe_bank_RESULTS)/2_floorplan.odb \
+		FLOW_ROUTED_ODB=$(probe_bank_RESULTS)/6_final.odb FLOW_SETUP=$(CURDIR)/flow/probe_bank/setup.tcl \
+		$(call flow_openroad,probe_bank,base,$(CURDIR)/scripts/check_floorplan.tcl)
 
 # Whole sign-off of the routed bank, which the top's levels check reads
 BANK_SIGNOFF_CORES ?= 4

@@ -3,7 +3,7 @@
 set -uo pipefail
 root="$(cd "$(dirname "$0")/.." && pwd)"
 cases=$root/tests/cases
-all=(bist_gates ir_load flat_timing scan_shift reset_xcheck bank_check top_check
+all=(bist_gates ir_load flat_timing scan_shift reset_xcheck bank_check bank_check_slvt top_check
   bist_gates_garbled ir_load_bad_line flat_timing_missing scan_shift_missing reset_xcheck_syntax
   reset_xcheck_stale bank_check_missing top_check_missing)
 
@@ -74,14 +74,19 @@ run_scan_shift_missing() {
   "$root/scripts/scan_shift.sh" probe_bank "$1/scan" "$1/absent/final.v"
 }
 
-# Flat timing of the bank with its core clock 200 ps faster in functional mode
+# Flat timing of the bank with its core clock 200 ps faster in functional mode and scan_en
+# 9.99 ns late in shift
 expect[flat_timing]='^FLAT FAIL$
-^flat_timing: FAIL: func/SS: setup slack -'
+^flat_timing: FAIL: func/SS: setup slack -
+^flat_timing: FAIL: shift/SS: scan_en setup slack -'
 make_flat_timing() {
   link_tree "$1/tree" scripts
   mkdir -p "$1/tree/constraints"
   cp -r "$root/constraints/probe_bank" "$1/tree/constraints/probe_bank" || return 1
-  edit "$cases/check_flat_timing.sed" "$root/constraints/probe_bank/func.sdc" "$1/tree/constraints/probe_bank/func.sdc"
+  edit "$cases/check_flat_timing.sed" "$root/constraints/probe_bank/func.sdc" \
+    "$1/tree/constraints/probe_bank/func.sdc" || return 1
+  edit "$cases/check_flat_timing_scan_en.sed" "$root/constraints/probe_bank/scan_shift.sdc" \
+    "$1/tree/constraints/probe_bank/scan_shift.sdc"
 }
 run_flat_timing() {
   FLAT_BANK_SIGNOFF=$CASES_BANK_SIGNOFF "$1/tree/scripts/flat_timing.sh" probe_bank "$1/flat"
@@ -187,6 +192,18 @@ make_bank_check() {
 run_bank_check() {
   FLOW_ODB=$1/3_place.odb FLOW_FLOORPLAN_ODB=$CASES_BANK_RESULTS/2_floorplan.odb \
     FLOW_SETUP=$root/flow/probe_bank/setup.tcl flow_openroad probe_bank "$root/scripts/check_floorplan.tcl" "$1"
+}
+
+# Bank check with the routed bank's cells swapped to SLVT
+expect[bank_check_slvt]='^check: [0-9]+ failures$
+^check: FAIL routed SLVT share [0-9.]+% is over 32%$'
+make_bank_check_slvt() {
+  edit_odb "$cases/check_bank_slvt.tcl" "$CASES_BANK_RESULTS/6_final.odb" "$1/6_final.odb"
+}
+run_bank_check_slvt() {
+  FLOW_ODB=$CASES_BANK_RESULTS/3_place.odb FLOW_FLOORPLAN_ODB=$CASES_BANK_RESULTS/2_floorplan.odb \
+    FLOW_ROUTED_ODB=$1/6_final.odb FLOW_SETUP=$root/flow/probe_bank/setup.tcl \
+    flow_openroad probe_bank "$root/scripts/check_floorplan.tcl" "$1"
 }
 
 # Bank floorplan check without its placed database

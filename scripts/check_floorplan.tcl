@@ -283,6 +283,41 @@ if { [catch { check_placement -verbose } message] } {
   fail "check_placement: $message"
 }
 
+# Threshold voltage share of the standard cells, the specification's 32% at most
+proc slvt_share { block stage } {
+  set slvt_limit 32
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$master getType] != "CORE" } {
+      continue
+    }
+    incr cells
+    if { [string match *_SL [$master getName]] } {
+      incr slvt
+    }
+  }
+  set share [expr { 100.0 * $slvt / max(1, $cells) }]
+  puts [format "check: %s, %d cells, %d SLVT (%.1f%%, limit %d%%)" $stage $cells $slvt $share $slvt_limit]
+  if { $cells == 0 } {
+    fail "$stage database holds no standard cells"
+  }
+  if { $share > $slvt_limit } {
+    fail [format "%s SLVT share %.1f%% is over %d%%" $stage $share $slvt_limit]
+  }
+}
+
+slvt_share $block placed
+
+# Measure the routed database too when one is given
+if { [info exists ::env(FLOW_ROUTED_ODB)] } {
+  set routed_db [odb::dbDatabase_create]
+  odb::read_db $routed_db $::env(FLOW_ROUTED_ODB)
+  slvt_share [[$routed_db getChip] getBlock] routed
+  odb::dbDatabase_destroy $routed_db
+}
+
 if { $failures > 0 } {
   puts "check: $failures failures"
   exit 1

@@ -33,7 +33,7 @@ step top-signoff signoff run signoff/coucal_pcl.toml -j "$top_cores" "${options[
 # Run the checks that the command does not make, in four groups side by side
 (
   step reset-xcheck scripts/reset_xcheck.sh "$logs/xcheck"
-  step bank-floorplan make --no-print-directory bank-check
+  step bank-floorplan make --no-print-directory bank-check-routed
   step top-floorplan make --no-print-directory top-check
   step bank-scan scripts/scan_shift.sh probe_bank "$logs/scan_bank" "$bank/layout/final.v"
   step top-scan scripts/scan_shift.sh coucal_pcl "$logs/scan_top" "$top/layout/final.v" "$bank/layout/final.v" +balance=8
