@@ -1,8 +1,8 @@
 # Coucal-PCL bump sources
 
-# Bump lattice over the die
-# Each rail has bumps at a 50 um pitch, and the two rails are offset by half a
-# pitch in both directions. A 16 um pad feeds every strap of its net beneath
+# Bump array over the die
+# One array at a 50 um pitch serves both rails, which alternate from site to
+# site in each row and column. A 16 um pad feeds every strap of its net beneath
 # it, so each bump gives one source point on each such M9 strap.
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -10,11 +10,10 @@ set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 set bump_pitch 50.0
 set pad_size 16.0
-set step [expr { $bump_pitch / 2.0 }]
-set columns [expr { int(($die_width - $pad_size) / $step) + 1 }]
-set rows [expr { int(($die_height - $pad_size) / $step) + 1 }]
-set first_x [expr { ($die_width - ($columns - 1) * $step) / 2.0 }]
-set first_y [expr { ($die_height - ($rows - 1) * $step) / 2.0 }]
+set columns [expr { int(($die_width - $pad_size) / $bump_pitch) + 1 }]
+set rows [expr { int(($die_height - $pad_size) / $bump_pitch) + 1 }]
+set first_x [expr { ($die_width - ($columns - 1) * $bump_pitch) / 2.0 }]
+set first_y [expr { ($die_height - ($rows - 1) * $bump_pitch) / 2.0 }]
 
 # Collect the M9 straps of each rail
 foreach net_name {VDD VSS} {
@@ -42,12 +41,9 @@ foreach net_name {VDD VSS} {
 }
 for { set column 0 } { $column < $columns } { incr column } {
   for { set row 0 } { $row < $rows } { incr row } {
-    if { $column % 2 != $row % 2 } {
-      continue
-    }
-    set net_name [expr { $column % 2 == 0 ? "VDD" : "VSS" }]
-    set x [expr { $first_x + $column * $step }]
-    set y [expr { $first_y + $row * $step }]
+    set net_name [expr { ($column + $row) % 2 == 0 ? "VDD" : "VSS" }]
+    set x [expr { $first_x + $column * $bump_pitch }]
+    set y [expr { $first_y + $row * $bump_pitch }]
     set fed 0
     foreach strap $straps($net_name) {
       lassign $strap strap_x strap_bottom strap_top
