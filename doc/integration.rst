@@ -123,7 +123,7 @@ If edge ``k`` of ``clk`` is the first to sample ``rst_n`` low, the core and
 every bank are in reset from edge ``k+4``. If edge ``m`` is the first to
 sample it high again, the core leaves reset at edge ``m+19``, after the
 16-cycle stretch and the reset pipeline, and the AXI ready signals rise
-within two cycles after that. Until then the AXI target takes
+within two cycles of ``s_axi_aclk`` after that. Until then the AXI target takes
 no access. The interface specification lists what each reset leaves.
 
 Bring-up
@@ -142,7 +142,8 @@ clears them. Bring the block up in this order:
 5. Set CONTROL.LOOKUP_ENABLE.
 
 A core reset clears LOOKUP_ENABLE and the tuple masks. A BIST run clears
-LOOKUP_ENABLE and leaves every memory at zero, but keeps the tuple masks. In
+LOOKUP_ENABLE and leaves every memory at zero, but keeps the tuple masks and
+the staging registers. In
 both cases, write what was lost before you set LOOKUP_ENABLE again.
 
 Supply
@@ -155,8 +156,8 @@ one of each rail every 5 um, and is fed from bumps placed on them, not through
 pins at its edge.
 
 The chip must place its bumps as in the bump plan of the specification
-(section Power grid, Bumps): 16 um pads at a 50 um pitch for each rail, with
-VDD and VSS offset by 25 um in both directions. The drop figures rest on
+(section Power grid, Bumps): 16 um pads on one array at a 50 um pitch, with
+VDD and VSS alternating from site to site in each row and column. The drop figures rest on
 these points, which the ``[power]`` table of the top's sign-off configuration
 lists. If the chip moves the bumps, analyse the drop again with its own
 points.

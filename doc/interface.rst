@@ -194,7 +194,12 @@ Admission
 - a reorder entry (32 in all) and a dispatch entry (8 in all) are free.
 
 So you can offer at most one key every two cycles. ``key_ready`` does not
-depend on ``key_valid`` in the same cycle.
+depend on ``key_valid`` in the same cycle. A rule commit or rule readback
+holds ``key_ready`` low for two consecutive cycles, so the gap between two
+keys grows from two cycles to three or four. A reorder entry is freed when its
+result loads into the result register, so up to 33 keys can be outstanding
+while ``result_ready`` is low. A CONTROL write reaches ``key_ready`` before its
+write response is sent.
 
 Classification
 --------------
@@ -324,7 +329,10 @@ read as zero and are ignored on write.
      - STATUS
      - RO
      - 0
-     - [0] BIST_RUNNING, [1] BIST_DONE, [2] BIST_FAIL (any macro failed)
+     - [0] BIST_RUNNING, [1] BIST_DONE, [2] BIST_FAIL (any macro failed).
+       BIST_RUNNING is set from the request, also while the run waits for
+       results to be taken. BIST_FAIL is set as soon as a memory fails, also
+       during the run
    * - 0x0010
      - TRIE_INDEX
      - RW
@@ -344,7 +352,7 @@ read as zero and are ignored on write.
      - TRIE_COMMAND
      - WO
      -
-     - 1: write entry, 2: read entry
+     - [31:0] 1: write entry, 2: read entry
    * - 0x0100 + 4t
      - TUPLE_MASK[t]
      - RW
@@ -394,7 +402,7 @@ read as zero and are ignored on write.
      - RULE_COMMAND[b]
      - WO
      -
-     - 1: commit, 2: read back
+     - [31:0] 1: commit, 2: read back
 
 ``t`` is 0 to 31 and ``b`` is 0 to 3. Write-only registers read as zero.
 
@@ -439,9 +447,12 @@ and new masks.
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
-The block serves one access at a time. When a read and a write are both
-waiting, the write is served first. Address and data of a write may arrive in
-any order. Each accepted access gets exactly one response unless
+The block serves one access at a time, in the order in which it accepted
+them. A write counts as accepted once both its address and its data are, and
+a read and a write accepted at the same edge are served write first. While it
+holds a write it accepts no other write, but it does accept a read, so wait
+for the write response before a read that must see the write. Address and
+data of a write may arrive in any order. Each accepted access gets exactly one response unless
 ``s_axi_aresetn`` is asserted before the response is taken.
 
 .. list-table:: Responses
@@ -456,7 +467,7 @@ any order. Each accepted access gets exactly one response unless
    * - Write with any strobe bit clear
      - SLVERR
      - None
-   * - Unmapped address, or an address that is not word aligned
+   * - Unmapped address, or an address that is not word aligned, whatever the strobes
      - DECERR
      - None. A read returns zero
    * - Table command (TRIE_COMMAND, RULE_COMMAND) while BIST is pending or running
@@ -503,15 +514,17 @@ AXI access may still be answered. ``key_ready`` is low from edge ``k+4`` and
 register on ``s_axi_aclk``, so its ready signals are low from edge ``k+6`` at
 the latest, and an access accepted up to then is answered SLVERR. A response
 that the core had finished before edge ``k+4`` can still reach the AXI ports
-as OKAY up to edge ``k+8``. Every other access that is accepted and not
+up to edge ``k+8``, with its own response or with SLVERR. Every other access that is accepted and not
 answered when the core enters reset is answered SLVERR. If
 edge ``m`` is the first to sample ``rst_n`` high again, the core leaves reset
-at edge ``m+19`` and the AXI ready signals rise within two cycles after that.
+at edge ``m+19`` and the AXI ready signals rise within two cycles of
+``s_axi_aclk`` after that.
 ``key_ready`` stays low until software sets LOOKUP_ENABLE.
 
 ``s_axi_aresetn`` is sampled on every rising edge of ``s_axi_aclk``. If edge
 ``j`` of ``s_axi_aclk`` is the first to sample it low, the AXI side is in reset
-with its ready signals low from edge ``j+2``.
+with its ready signals low from edge ``j+2``, and ``bvalid`` and ``rvalid`` low
+from edge ``j+3``.
 
 .. list-table:: State after each reset
    :header-rows: 1
@@ -558,6 +571,8 @@ Test access port
 The TAP follows IEEE 1149.1: state machine, 4-bit instruction register
 capturing ``0101``, ``tap_tdo`` changing on the falling edge of ``tap_tck``
 and low outside Shift-IR and Shift-DR. There is no boundary scan register.
+Update-IR and Update-DR take effect on the falling edge of ``tap_tck``, and
+the test logic is reset on the rising edge that enters Test-Logic-Reset.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -588,8 +603,10 @@ A BIST run applies March C- to all 24 memories in parallel:
 up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up (r0),
 with all-zero and all-one words. When the run is requested, admission and
 table commands close, and the run waits until every accepted key has its
-result taken. It then takes at most 25,000 cycles of ``clk``. The fail bits
-are:
+result taken. It then takes at most 25,000 cycles of ``clk``. From the time
+BIST_RUNNING is set until the run ends, LOOKUP_ENABLE reads 0 and writes to it
+are ignored. Another request during a run starts the run again. A request that
+the core sees while it is in reset is dropped. The fail bits are:
 
 .. list-table::
    :header-rows: 1
@@ -611,8 +628,10 @@ are:
 
 At the end of a passing run every memory holds zeros, so the tables are empty.
 LOOKUP_ENABLE is clear, and ``done`` stays set until the next run or a core
-reset. Write the tables again and set LOOKUP_ENABLE to resume. A TAP
-reset during a run ends it and leaves the tables undefined.
+reset. The run keeps the tuple masks and the staging registers. Write the
+tables again and set LOOKUP_ENABLE to resume. A TAP reset, by ``tap_trst_n``
+or by Test-Logic-Reset reached through TMS, ends a run that is pending or
+running, also one requested just before it, and leaves the tables undefined.
 
 In test mode the memories are never written, so scan capture cannot change the
 tables.
