@@ -75,8 +75,7 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_tap",
-      "+test=bist_reset",
-      "+test=tap_update_edge",
+      "+test=bist_reset,tap_update_edge",
       "+test=reset_min",
       "+test=tables",
       "+test=commit_load",

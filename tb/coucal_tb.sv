@@ -2644,6 +2644,24 @@ module coucal_tb;
   //--------------------------------------------------------------------------
   // Run selection
 
+  typedef string name_list_t [$];
+
+  // Split +test at its commas
+  function automatic name_list_t split_tests(string names);
+    name_list_t tests;
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names.getc(i) == ",") begin
+        tests.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    return tests;
+  endfunction
+
+  name_list_t test_list;
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2654,22 +2672,26 @@ module coucal_tb;
     bench::start_resets();
     $display("coucal_tb: test %s, seed %0d, clk period %0.4f ns, out of reset at cycle %0d", test_name, seed, period_ns,
              cycle);
-    case (test_name)
-      "workload": bench::test_workload();
-      "latency": bench::test_latency();
-      "bist": bench::test_bist();
-      "bist_fault": bench::test_bist_fault();
-      "reset_core": bench::test_reset_core();
-      "reset_axi": bench::test_reset_axi();
-      "reset_tap": bench::test_reset_tap();
-      "bist_reset": bench::test_bist_reset();
-      "tap_update_edge": bench::test_tap_update_edge();
-      "reset_min": bench::test_reset_min();
-      "tables": bench::test_tables();
-      "commit_load": bench::test_commit_load();
-      "random": bench::test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    test_list = split_tests(test_name);
+    foreach (test_list[i]) begin
+      if (test_list.size() > 1) $display("coucal_tb: starting test %s at cycle %0d", test_list[i], cycle);
+      case (test_list[i])
+        "workload": bench::test_workload();
+        "latency": bench::test_latency();
+        "bist": bench::test_bist();
+        "bist_fault": bench::test_bist_fault();
+        "reset_core": bench::test_reset_core();
+        "reset_axi": bench::test_reset_axi();
+        "reset_tap": bench::test_reset_tap();
+        "bist_reset": bench::test_bist_reset();
+        "tap_update_edge": bench::test_tap_update_edge();
+        "reset_min": bench::test_reset_min();
+        "tables": bench::test_tables();
+        "commit_load": bench::test_commit_load();
+        "random": bench::test_random();
+        default: fail($sformatf("unknown test %s", test_list[i]));
+      endcase
+    end
     bench::drain("end of run");
     bench::wait_cycles(40);
     if (outstanding.size() != 0) fail("results outstanding at the end");
