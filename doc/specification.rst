@@ -736,29 +736,27 @@ kit's extraction rules.
 Bumps
 ~~~~~
 
-Each rail has bumps at a 50 um pitch, and the two rails are offset by half a
-pitch in both directions, so the bumps form a 25 um lattice centred on the
-die. A 16 um pad feeds every M9 strap of its rail beneath it, and each such
-strap gives the drop analysis one source point.
+The bumps stand on one array at a 50 um pitch, centred on the die, and VDD
+and VSS alternate from site to site along each row and each column, so every
+VDD bump has VSS bumps 50 um away on each side. A 16 um pad feeds every M9
+strap of its rail beneath it, and each such strap gives the drop analysis one
+source point.
 
-.. list-table:: Bump plan (die 151.038 x 739.530 um)
+.. list-table:: Bump plan (die 151.038 x 739.530 um, 3 columns and 15 rows)
    :header-rows: 1
 
    * - Rail
      - Bumps
-     - Columns, x (um)
-     - Rows, y (um)
+     - Sites, x and y (um)
      - Source points
    * - VDD
-     - 45
-     - 13.019, 63.019, 113.019
-     - 19.765 to 719.765, every 50
-     - 180 on 29 M9 straps
+     - 23
+     - x 25.519 and 125.519 at y 19.765 to 719.765 every 100; x 75.519 at y 69.765 to 669.765 every 100
+     - 69 on 29 M9 straps
    * - VSS
-     - 42
-     - 38.019, 88.019, 138.019
-     - 44.765 to 694.765, every 50
-     - 126 on 30 M9 straps
+     - 22
+     - x 25.519 and 125.519 at y 69.765 to 669.765 every 100; x 75.519 at y 19.765 to 719.765 every 100
+     - 88 on 30 M9 straps
 
 The grid step writes the source points, and the ``[power]`` table of the top's
 sign-off configuration holds the same list. ``make top-bumps`` fails when the

@@ -106,10 +106,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold shift data across each change of clock tree in a chain"
 
-# Bump sources as the grid step of the flow writes them, one point on each M9 strap under a
-# 16 um pad, every 50 um for each rail. make top-bumps fails when the floorplan has moved them.
+# Bump sources as the grid step of the flow writes them, one point on each M9 strap of the
+# bump's rail under a 16 um pad, on one 50 um array whose sites alternate between VDD and VSS.
+# make top-bumps fails when the floorplan has moved them.
 [power]
 workload = "test=workload"
 mode = "func"
-sources.VDD = [["M9", 20.796, 19.765], ["M9", 15.796, 19.765], ["M9", 10.796, 19.765], ["M9", 5.796, 19.765], ["M9", 20.796, 69.765], ["M9", 15.796, 69.765], ["M9", 10.796, 69.765], ["M9", 5.796, 69.765], ["M9", 20.796, 119.765], ["M9", 15.796, 119.765], ["M9", 10.796, 119.765], ["M9", 5.796, 119.765], ["M9", 20.796, 169.765], ["M9", 15.796, 169.765], ["M9", 10.796, 169.765], ["M9", 5.796, 169.765], ["M9", 20.796, 219.765], ["M9", 15.796, 219.765], ["M9", 10.796, 219.765], ["M9", 5.796, 219.765], ["M9", 20.796, 269.765], ["M9", 15.796, 269.765], ["M9", 10.796, 269.765], ["M9", 5.796, 269.765], ["M9", 20.796, 319.765], ["M9", 15.796, 319.765], ["M9", 10.796, 319.765], ["M9", 5.796, 319.765], ["M9", 20.796, 369.765], ["M9", 15.796, 369.765], ["M9", 10.796, 369.765], ["M9", 5.796, 369.765], ["M9", 20.796, 419.765], ["M9", 15.796, 419.765], ["M9", 10.796, 419.765], ["M9", 5.796, 419.765], ["M9", 20.796, 469.765], ["M9", 15.796, 469.765], ["M9", 10.796, 469.765], ["M9", 5.796, 469.765], ["M9", 20.796, 519.765], ["M9", 15.796, 519.765], ["M9", 10.796, 519.765], ["M9", 5.796, 519.765], ["M9", 20.796, 569.765], ["M9", 15.796, 569.765], ["M9", 10.796, 569.765], ["M9", 5.796, 569.765], ["M9", 20.796, 619.765], ["M9", 15.796, 619.765], ["M9", 10.796, 619.765], ["M9", 5.796, 619.765], ["M9", 20.796, 669.765], ["M9", 15.796, 669.765], ["M9", 10.796, 669.765], ["M9", 5.796, 669.765], ["M9", 20.796, 719.765], ["M9", 15.796, 719.765], ["M9", 10.796, 719.765], ["M9", 5.796, 719.765], ["M9", 70.796, 19.765], ["M9", 65.796, 19.765], ["M9", 60.796, 19.765], ["M9", 55.796, 19.765], ["M9", 70.796, 69.765], ["M9", 65.796, 69.765], ["M9", 60.796, 69.765], ["M9", 55.796, 69.765], ["M9", 70.796, 119.765], ["M9", 65.796, 119.765], ["M9", 60.796, 119.765], ["M9", 55.796, 119.765], ["M9", 70.796, 169.765], ["M9", 65.796, 169.765], ["M9", 60.796, 169.765], ["M9", 55.796, 169.765], ["M9", 70.796, 219.765], ["M9", 65.796, 219.765], ["M9", 60.796, 219.765], ["M9", 55.796, 219.765], ["M9", 70.796, 269.765], ["M9", 65.796, 269.765], ["M9", 60.796, 269.765], ["M9", 55.796, 269.765], ["M9", 70.796, 319.765], ["M9", 65.796, 319.765], ["M9", 60.796, 319.765], ["M9", 55.796, 319.765], ["M9", 70.796, 369.765], ["M9", 65.796, 369.765], ["M9", 60.796, 369.765], ["M9", 55.796, 369.765], ["M9", 70.796, 419.765], ["M9", 65.796, 419.765], ["M9", 60.796, 419.765], ["M9", 55.796, 419.765], ["M9", 70.796, 469.765], ["M9", 65.796, 469.765], ["M9", 60.796, 469.765], ["M9", 55.796, 469.765], ["M9", 70.796, 519.765], ["M9", 65.796, 519.765], ["M9", 60.796, 519.765], ["M9", 55.796, 519.765], ["M9", 70.796, 569.765], ["M9", 65.796, 569.765], ["M9", 60.796, 569.765], ["M9", 55.796, 569.765], ["M9", 70.796, 619.765], ["M9", 65.796, 619.765], ["M9", 60.796, 619.765], ["M9", 55.796, 619.765], ["M9", 70.796, 669.765], ["M9", 65.796, 669.765], ["M9", 60.796, 669.765], ["M9", 55.796, 669.765], ["M9", 70.796, 719.765], ["M9", 65.796, 719.765], ["M9", 60.796, 719.765], ["M9", 55.796, 719.765], ["M9", 120.796, 19.765], ["M9", 115.796, 19.765], ["M9", 110.796, 19.765], ["M9", 105.796, 19.765], ["M9", 120.796, 69.765], ["M9", 115.796, 69.765], ["M9", 110.796, 69.765], ["M9", 105.796, 69.765], ["M9", 120.796, 119.765], ["M9", 115.796, 119.765], ["M9", 110.796, 119.765], ["M9", 105.796, 119.765], ["M9", 120.796, 169.765], ["M9", 115.796, 169.765], ["M9", 110.796, 169.765], ["M9", 105.796, 169.765], ["M9", 120.796, 219.765], ["M9", 115.796, 219.765], ["M9", 110.796, 219.765], ["M9", 105.796, 219.765], ["M9", 120.796, 269.765], ["M9", 115.796, 269.765], ["M9", 110.796, 269.765], ["M9", 105.796, 269.765], ["M9", 120.796, 319.765], ["M9", 115.796, 319.765], ["M9", 110.796, 319.765], ["M9", 105.796, 319.765], ["M9", 120.796, 369.765], ["M9", 115.796, 369.765], ["M9", 110.796, 369.765], ["M9", 105.796, 369.765], ["M9", 120.796, 419.765], ["M9", 115.796, 419.765], ["M9", 110.796, 419.765], ["M9", 105.796, 419.765], ["M9", 120.796, 469.765], ["M9", 115.796, 469.765], ["M9", 110.796, 469.765], ["M9", 105.796, 469.765], ["M9", 120.796, 519.765], ["M9", 115.796, 519.765], ["M9", 110.796, 519.765], ["M9", 105.796, 519.765], ["M9", 120.796, 569.765], ["M9", 115.796, 569.765], ["M9", 110.796, 569.765], ["M9", 105.796, 569.765], ["M9", 120.796, 619.765], ["M9", 115.796, 619.765], ["M9", 110.796, 619.765], ["M9", 105.796, 619.765], ["M9", 120.796, 669.765], ["M9", 115.796, 669.765], ["M9", 110.796, 669.765], ["M9", 105.796, 669.765], ["M9", 120.796, 719.765], ["M9", 115.796, 719.765], ["M9", 110.796, 719.765], ["M9", 105.796, 719.765]]
-sources.VSS = [["M9", 43.296, 44.765], ["M9", 38.296, 44.765], ["M9", 33.296, 44.765], ["M9", 43.296, 94.765], ["M9", 38.296, 94.765], ["M9", 33.296, 94.765], ["M9", 43.296, 144.765], ["M9", 38.296, 144.765], ["M9", 33.296, 144.765], ["M9", 43.296, 194.765], ["M9", 38.296, 194.765], ["M9", 33.296, 194.765], ["M9", 43.296, 244.765], ["M9", 38.296, 244.765], ["M9", 33.296, 244.765], ["M9", 43.296, 294.765], ["M9", 38.296, 294.765], ["M9", 33.296, 294.765], ["M9", 43.296, 344.765], ["M9", 38.296, 344.765], ["M9", 33.296, 344.765], ["M9", 43.296, 394.765], ["M9", 38.296, 394.765], ["M9", 33.296, 394.765], ["M9", 43.296, 444.765], ["M9", 38.296, 444.765], ["M9", 33.296, 444.765], ["M9", 43.296, 494.765], ["M9", 38.296, 494.765], ["M9", 33.296, 494.765], ["M9", 43.296, 544.765], ["M9", 38.296, 544.765], ["M9", 33.296, 544.765], ["M9", 43.296, 594.765], ["M9", 38.296, 594.765], ["M9", 33.296, 594.765], ["M9", 43.296, 644.765], ["M9", 38.296, 644.765], ["M9", 33.296, 644.765], ["M9", 43.296, 694.765], ["M9", 38.296, 694.765], ["M9", 33.296, 694.765], ["M9", 93.296, 44.765], ["M9", 88.296, 44.765], ["M9", 83.296, 44.765], ["M9", 93.296, 94.765], ["M9", 88.296, 94.765], ["M9", 83.296, 94.765], ["M9", 93.296, 144.765], ["M9", 88.296, 144.765], ["M9", 83.296, 144.765], ["M9", 93.296, 194.765], ["M9", 88.296, 194.765], ["M9", 83.296, 194.765], ["M9", 93.296, 244.765], ["M9", 88.296, 244.765], ["M9", 83.296, 244.765], ["M9", 93.296, 294.765], ["M9", 88.296, 294.765], ["M9", 83.296, 294.765], ["M9", 93.296, 344.765], ["M9", 88.296, 344.765], ["M9", 83.296, 344.765], ["M9", 93.296, 394.765], ["M9", 88.296, 394.765], ["M9", 83.296, 394.765], ["M9", 93.296, 444.765], ["M9", 88.296, 444.765], ["M9", 83.296, 444.765], ["M9", 93.296, 494.765], ["M9", 88.296, 494.765], ["M9", 83.296, 494.765], ["M9", 93.296, 544.765], ["M9", 88.296, 544.765], ["M9", 83.296, 544.765], ["M9", 93.296, 594.765], ["M9", 88.296, 594.765], ["M9", 83.296, 594.765], ["M9", 93.296, 644.765], ["M9", 88.296, 644.765], ["M9", 83.296, 644.765], ["M9", 93.296, 694.765], ["M9", 88.296, 694.765], ["M9", 83.296, 694.765], ["M9", 143.296, 44.765], ["M9", 138.296, 44.765], ["M9", 133.296, 44.765], ["M9", 143.296, 94.765], ["M9", 138.296, 94.765], ["M9", 133.296, 94.765], ["M9", 143.296, 144.765], ["M9", 138.296, 144.765], ["M9", 133.296, 144.765], ["M9", 143.296, 194.765], ["M9", 138.296, 194.765], ["M9", 133.296, 194.765], ["M9", 143.296, 244.765], ["M9", 138.296, 244.765], ["M9", 133.296, 244.765], ["M9", 143.296, 294.765], ["M9", 138.296, 294.765], ["M9", 133.296, 294.765], ["M9", 143.296, 344.765], ["M9", 138.296, 344.765], ["M9", 133.296, 344.765], ["M9", 143.296, 394.765], ["M9", 138.296, 394.765], ["M9", 133.296, 394.765], ["M9", 143.296, 444.765], ["M9", 138.296, 444.765], ["M9", 133.296, 444.765], ["M9", 143.296, 494.765], ["M9", 138.296, 494.765], ["M9", 133.296, 494.765], ["M9", 143.296, 544.765], ["M9", 138.296, 544.765], ["M9", 133.296, 544.765], ["M9", 143.296, 594.765], ["M9", 138.296, 594.765], ["M9", 133.296, 594.765], ["M9", 143.296, 644.765], ["M9", 138.296, 644.765], ["M9", 133.296, 644.765], ["M9", 143.296, 694.765], ["M9", 138.296, 694.765], ["M9", 133.296, 694.765]]
+sources.VDD = [["M9", 30.796, 19.765], ["M9", 25.796, 19.765], ["M9", 20.796, 19.765], ["M9", 30.796, 119.765], ["M9", 25.796, 119.765], ["M9", 20.796, 119.765], ["M9", 30.796, 219.765], ["M9", 25.796, 219.765], ["M9", 20.796, 219.765], ["M9", 30.796, 319.765], ["M9", 25.796, 319.765], ["M9", 20.796, 319.765], ["M9", 30.796, 419.765], ["M9", 25.796, 419.765], ["M9", 20.796, 419.765], ["M9", 30.796, 519.765], ["M9", 25.796, 519.765], ["M9", 20.796, 519.765], ["M9", 30.796, 619.765], ["M9", 25.796, 619.765], ["M9", 20.796, 619.765], ["M9", 30.796, 719.765], ["M9", 25.796, 719.765], ["M9", 20.796, 719.765], ["M9", 80.796, 69.765], ["M9", 75.796, 69.765], ["M9", 70.796, 69.765], ["M9", 80.796, 169.765], ["M9", 75.796, 169.765], ["M9", 70.796, 169.765], ["M9", 80.796, 269.765], ["M9", 75.796, 269.765], ["M9", 70.796, 269.765], ["M9", 80.796, 369.765], ["M9", 75.796, 369.765], ["M9", 70.796, 369.765], ["M9", 80.796, 469.765], ["M9", 75.796, 469.765], ["M9", 70.796, 469.765], ["M9", 80.796, 569.765], ["M9", 75.796, 569.765], ["M9", 70.796, 569.765], ["M9", 80.796, 669.765], ["M9", 75.796, 669.765], ["M9", 70.796, 669.765], ["M9", 130.796, 19.765], ["M9", 125.796, 19.765], ["M9", 120.796, 19.765], ["M9", 130.796, 119.765], ["M9", 125.796, 119.765], ["M9", 120.796, 119.765], ["M9", 130.796, 219.765], ["M9", 125.796, 219.765], ["M9", 120.796, 219.765], ["M9", 130.796, 319.765], ["M9", 125.796, 319.765], ["M9", 120.796, 319.765], ["M9", 130.796, 419.765], ["M9", 125.796, 419.765], ["M9", 120.796, 419.765], ["M9", 130.796, 519.765], ["M9", 125.796, 519.765], ["M9", 120.796, 519.765], ["M9", 130.796, 619.765], ["M9", 125.796, 619.765], ["M9", 120.796, 619.765], ["M9", 130.796, 719.765], ["M9", 125.796, 719.765], ["M9", 120.796, 719.765]]
+sources.VSS = [["M9", 33.296, 69.765], ["M9", 28.296, 69.765], ["M9", 23.296, 69.765], ["M9", 18.296, 69.765], ["M9", 33.296, 169.765], ["M9", 28.296, 169.765], ["M9", 23.296, 169.765], ["M9", 18.296, 169.765], ["M9", 33.296, 269.765], ["M9", 28.296, 269.765], ["M9", 23.296, 269.765], ["M9", 18.296, 269.765], ["M9", 33.296, 369.765], ["M9", 28.296, 369.765], ["M9", 23.296, 369.765], ["M9", 18.296, 369.765], ["M9", 33.296, 469.765], ["M9", 28.296, 469.765], ["M9", 23.296, 469.765], ["M9", 18.296, 469.765], ["M9", 33.296, 569.765], ["M9", 28.296, 569.765], ["M9", 23.296, 569.765], ["M9", 18.296, 569.765], ["M9", 33.296, 669.765], ["M9", 28.296, 669.765], ["M9", 23.296, 669.765], ["M9", 18.296, 669.765], ["M9", 83.296, 19.765], ["M9", 78.296, 19.765], ["M9", 73.296, 19.765], ["M9", 68.296, 19.765], ["M9", 83.296, 119.765], ["M9", 78.296, 119.765], ["M9", 73.296, 119.765], ["M9", 68.296, 119.765], ["M9", 83.296, 219.765], ["M9", 78.296, 219.765], ["M9", 73.296, 219.765], ["M9", 68.296, 219.765], ["M9", 83.296, 319.765], ["M9", 78.296, 319.765], ["M9", 73.296, 319.765], ["M9", 68.296, 319.765], ["M9", 83.296, 419.765], ["M9", 78.296, 419.765], ["M9", 73.296, 419.765], ["M9", 68.296, 419.765], ["M9", 83.296, 519.765], ["M9", 78.296, 519.765], ["M9", 73.296, 519.765], ["M9", 68.296, 519.765], ["M9", 83.296, 619.765], ["M9", 78.296, 619.765], ["M9", 73.296, 619.765], ["M9", 68.296, 619.765], ["M9", 83.296, 719.765], ["M9", 78.296, 719.765], ["M9", 73.296, 719.765], ["M9", 68.296, 719.765], ["M9", 133.296, 69.765], ["M9", 128.296, 69.765], ["M9", 123.296, 69.765], ["M9", 118.296, 69.765], ["M9", 133.296, 169.765], ["M9", 128.296, 169.765], ["M9", 123.296, 169.765], ["M9", 118.296, 169.765], ["M9", 133.296, 269.765], ["M9", 128.296, 269.765], ["M9", 123.296, 269.765], ["M9", 118.296, 269.765], ["M9", 133.296, 369.765], ["M9", 128.296, 369.765], ["M9", 123.296, 369.765], ["M9", 118.296, 369.765], ["M9", 133.296, 469.765], ["M9", 128.296, 469.765], ["M9", 123.296, 469.765], ["M9", 118.296, 469.765], ["M9", 133.296, 569.765], ["M9", 128.296, 569.765], ["M9", 123.296, 569.765], ["M9", 118.296, 569.765], ["M9", 133.296, 669.765], ["M9", 128.296, 669.765], ["M9", 123.296, 669.765], ["M9", 118.296, 669.765]]
