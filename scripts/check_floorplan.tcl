@@ -284,20 +284,10 @@ if { [catch { check_placement -verbose } message] } {
 }
 
 # Threshold voltage share of the standard cells, the specification's 32% at most
+source [file dirname [info script]]/vt_share.tcl
 proc slvt_share { block stage } {
   set slvt_limit 32
-  set cells 0
-  set slvt 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if { [$master isBlock] || [$master getType] != "CORE" } {
-      continue
-    }
-    incr cells
-    if { [string match *_SL [$master getName]] } {
-      incr slvt
-    }
-  }
+  lassign [slvt_count $block] cells slvt
   set share [expr { 100.0 * $slvt / max(1, $cells) }]
   puts [format "check: %s, %d cells, %d SLVT (%.1f%%, limit %d%%)" $stage $cells $slvt $share $slvt_limit]
   if { $cells == 0 } {

@@ -293,18 +293,8 @@ puts [format "check: %d row rails, longest stretch without a via %.3f um (limit 
   $rails [um $worst_gap] $rail_via_gap $bare_rails]
 
 # Threshold voltage share of the standard cells
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master isBlock] || [$master getType] != "CORE" } {
-    continue
-  }
-  incr cells
-  if { [string match *_SL [$master getName]] } {
-    incr slvt
-  }
-}
+source [file dirname [info script]]/vt_share.tcl
+lassign [slvt_count $block] cells slvt
 set share [expr { 100.0 * $slvt / max(1, $cells) }]
 puts [format "check: %d cells, %d SLVT (%.1f%%, limit %.0f%%)" $cells $slvt $share $::setup(slvt_limit)]
 if { $share > $::setup(slvt_limit) } {
