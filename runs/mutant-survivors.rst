@@ -23,7 +23,7 @@ source span of a multiplexer, which is not always the branch that it changes.
        in cycle c carries the lookup that was issued in cycle c-2 in both
        designs. With ``scan_en`` high the gates open, which the check's
        proof allows and the functional modes do not.
-   * - ``coucal_pcl`` 102
+   * - ``coucal_pcl`` 101
      - ``u_bist.element[0]`` stuck at 0 in ``if (word_finished)``
      - the hold path of ``else if (marching)``, so bit 0 of the March
        element clears while the engine is idle
@@ -67,9 +67,9 @@ at 0 and 1, transition, address decoder and coupling, in a trie, a rule and a
 port memory), and ``scripts/bist_gates.sh --faults`` runs them on the routed
 netlists, each reported for exactly its memory through the TAP.
 
-Runs: top function check of 65cb6f7 (``build/signoff/fn_top_s3``, mutants
-2 of 2 items passed, survivors 94 and 102); bank function check of fd0bba7
-in its CI run (survivors 16, 26 and 90); the withdrawn tests in scratch
-builds against each check's ``mutated.v``. The bank function check of 1f56e34
-(``build/signoff/s15.bank.function``: lock, design, bench, mutants and
-coverage passed) lists only 16 and 90 as survivors.
+Runs: top function check of 53118ae (``build/signoff/s20.top.function``,
+mutants 2 of 2 items passed, survivors 94 and 101; 101 was numbered 102
+before the MBIST engine's start register lost its reset multiplexer); bank
+function check of 53118ae (``build/signoff/s20.bank.function``: lock,
+design, bench, mutants and coverage passed, survivors 16 and 90); the
+withdrawn tests in scratch builds against each check's ``mutated.v``.

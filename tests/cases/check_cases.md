@@ -44,7 +44,7 @@ run. The edits are the `check_*` files beside this guide.
 | --- | --- | --- | --- |
 | `scan_shift` | scan shift, bank | netlist with the scan input of `u_config.cfg_read_data[0]` tied low | `SCAN FAIL` and a chain that no delay matches |
 | `scan_shift_missing` | scan shift, bank | a netlist that does not exist | `No such file or directory` |
-| `flat_timing` | flat timing, bank | functional SDC with a 633.3 ps clock | `FLAT FAIL` and a negative `func/SS` setup slack |
+| `flat_timing` | flat timing, bank | functional SDC with a 633.3 ps clock, and shift SDC with `scan_en` 9.99 ns after the clock edge | `FLAT FAIL`, a negative `func/SS` setup slack and a negative `shift/SS` setup slack of `scan_en` |
 | `flat_timing_missing` | flat timing, bank | a sign-off folder without netlist or SPEF | `FLAT FAIL` and the missing netlist |
 | `reset_xcheck` | four-state reset | RTL whose MBIST engine does not clear `done` in reset | `XCHECK FAIL` and an unknown control output |
 | `reset_xcheck_syntax` | four-state reset | RTL with a stray line in `key_hash.sv` | the syntax error |
@@ -54,6 +54,7 @@ run. The edits are the `check_*` files beside this guide.
 | `ir_load` | IR drop, top | bank IR table with ten times the bank's load | `IR FAIL` on a supply net |
 | `ir_load_bad_line` | IR drop, bank | a power file whose only line has no number | `IR FAIL` on line 2 |
 | `bank_check` | bank floorplan | placed bank with `u_match.u_ports_way0.u_macro` lifted 1.08 um | the macro that is not flush, and the count of failures |
+| `bank_check_slvt` | bank floorplan, routed | routed bank with every cell that has an SLVT twin swapped to it | the routed SLVT share over 32%, and the count of failures |
 | `bank_check_missing` | bank floorplan | a placed database that does not exist | `ORD-0007` |
 | `top_check` | top floorplan | placed top with `u_bank1` moved 1.5 um east and a gate added on its `scan_out[15]` net | a failure naming `u_bank1`, the scan output that reaches two loads, and the count of failures |
 | `top_check_missing` | top floorplan | a placed database that does not exist | `ORD-0007` |
@@ -101,6 +102,11 @@ again on the placed top of b9eae44: it failed as expected in 51 s, with
 beside the failure for the moved bank. The flat timing case was run again
 after the check learned to accept scan inputs behind the banks, and failed as
 expected in 183 s (`func/SS` setup -156.706 ps).
+
+On the bank rebuilt from the files of 53118ae, the flat timing case with the
+late `scan_en` failed as expected in 50 s (`func/SS` setup -163.750 ps and
+`shift/SS: scan_en setup slack -1190.799 ps`), and `bank_check_slvt` failed
+as expected in 17 s (`check: FAIL routed SLVT share 100.0% is over 32%`).
 
 On the same inputs without the edits, the bank's scan shift, flat timing and
 floorplan check, the four-state reset and the top IR drop passed. The
