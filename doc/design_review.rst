@@ -254,3 +254,58 @@ Where that run has not been made yet, the status table in the README says so.
      - The top floorplan check, which fails if a bank's scan output reaches
        any load but one scan input on ``scan_en``, and its bad-input case
        (runs/top-eco-rounds)
+   * - DR-24
+     - BIST is requested through the TAP and TCK is then held low. The run
+       ends with STATUS 2, a trie entry is written, and ``rst_n`` is pulsed.
+       STATUS then reads 1, the March starts again and clears the entry.
+       The TAP held the request as a level until a rising TCK edge saw the
+       run, and the core reset cleared the register that turned that level
+       into a start, so every core reset saw a new request.
+     - high
+     - The TAP's request is high from the falling edge in Update-DR to the
+       next falling edge, and the core's copy of the request follows it
+       through a reset, so only a rise seen out of reset starts a run. The
+       other TAP levels that reach the core (test mode and TAP reset) are
+       used as levels.
+     - ``bist_reset``: a core reset after a finished run, during a pending
+       run and during a running run, each with TCK stopped since the
+       request, then a new request through the TAP
+   * - DR-25
+     - TCK stops at 0 right after the falling edge in Update-DR of
+       BIST_START or TEST_MODE, or in Test-Logic-Reset. The run was not
+       requested, the test mode not set or not cleared, until TCK rose
+       again, and with TCK running every update reached the core half a TCK
+       period late.
+     - medium
+     - The instruction, the test mode and the BIST request are registers on
+       the falling edge of TCK, and the test logic reset is the register
+       that rises on the edge that enters Test-Logic-Reset, applied at once.
+     - ``tap_update_edge``: each of the three cases with TCK stopped after
+       the falling edge named
+   * - DR-26
+     - The bump plan put each rail on its own 50 um lattice with the two
+       lattices 25 um apart, so a VDD and a VSS bump stood 35.4 um apart
+       and the strip carried 87 bumps where a 50 um array has 45 sites.
+     - medium
+     - One 50 um array of 45 sites, VDD and VSS alternating along each row
+       and column. The drop is analysed on it.
+     - Sign-off ``ir`` and ``scripts/ir_load.sh`` at 1.25 times the
+       heavier load on the rebuilt top
+   * - DR-27
+     - Every sign-off mode held ``scan_en`` by case analysis, so its paths
+       to the scan flops and clock gates down the strip had no check on
+       the signed-off database.
+     - medium
+     - ``shift`` leaves ``scan_en`` free at both levels and gives it the
+       4 ns port budget at the top and 6 ns at the bank. The test guide
+       gives the least times around a capture pulse from that timing.
+     - Sign-off ``timing`` in ``shift`` at both levels, and
+       ``scripts/flat_timing.sh``, which reports the setup and hold of
+       ``scan_en`` in ``shift``
+   * - DR-28
+     - The bank's SLVT share was taken from its first synthesis and never
+       measured on the placed or routed bank.
+     - low
+     - ``make bank-check-routed`` counts the SLVT cells of the placed and
+       the routed bank against 32%.
+     - ``make bank-check-routed`` and its bad-input case

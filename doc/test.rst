@@ -10,7 +10,7 @@ reads its result. The BIST applies March C- to all 24 memories in parallel.
 
 The tables in this guide are generated from the routed netlists and are kept
 under ``doc/test``. The committed files were made from the routed netlists of
-the run top-eco (the flow's route of the top, before its ECO), in which every
+the run tap-rebuild (the final database, after the routed ECO), in which every
 chain starts on an ordinary flop and ends on a top flop beside its
 ``scan_out`` port. How to make them again is described at the end.
 
@@ -53,13 +53,13 @@ hold ``scan_en`` high and run ``clk`` and ``s_axi_aclk`` at 100 MHz. The
 shift itself does not need the test mode, but capture does, and the test
 mode must already be set when the load ends. It reaches the core through a
 two-flop synchroniser on ``clk``, so allow at least three ``clk`` cycles after
-Update-DR before the first capture pulse. Never pass through Test-Logic-Reset
+the falling edge of ``tap_tck`` in Update-DR before the first capture pulse. Never pass through Test-Logic-Reset
 while testing, since it clears the test mode (five TMS highs, or
 ``tap_trst_n`` low, will do so).
 
-Change ``scan_in`` within 4 ns after a rising edge of ``clk`` and sample
-``scan_out`` in the last 4 ns before the next rising edge. These are the
-shift constraints of the sign-off.
+Change ``scan_en`` and ``scan_in`` within 4 ns after a rising edge of ``clk``
+and sample ``scan_out`` in the last 4 ns before the next rising edge. These
+are the shift constraints of the sign-off.
 
 Chains
 ~~~~~~
@@ -81,8 +81,8 @@ The flops columns count shift cycles. Lockup latches add none. The
 shifting random data through the same netlists, and the generator stops if
 the two disagree.
 
-A full load takes 1,167 shift cycles (11.67 us at 100 MHz). The chains of
-1,164 flops take their data in the last 1,164 of these cycles, so pad the
+A full load takes 1,175 shift cycles (11.75 us at 100 MHz). The chains of
+1,172 flops take their data in the last 1,172 of these cycles, so pad the
 start of their vectors with three bits.
 
 Every scan cell is listed in ``doc/test/scan_chains.csv`` in shift order,
@@ -120,7 +120,7 @@ invert. In a chain of ``L`` flops:
 - On unload, the QN value of flop ``k`` reaches ``scan_out`` after
   ``L - k`` shift edges, complemented ``L - k`` times.
 - A bit passing the whole chain is complemented ``L`` times, so chains 0 to 2
-  (1,167 flops) invert end to end and the others do not.
+  (1,175 flops) invert end to end and the others do not.
 
 How a register of the RTL maps onto QN depends on how synthesis mapped it, so
 compute patterns on the netlist.
@@ -132,7 +132,7 @@ A ``DLLx1`` latch stands wherever the chain changes level (top to bank, bank
 to top) and wherever it changes between ``s_axi_aclk`` and ``clk``. Each latch
 is clocked like the flop before it and is transparent while that clock is
 low, so the next flop sees the data half a cycle later. Every chain holds 8 or
-9 latches, 73 at the top and 16 in each bank. The generator checks that no
+9 latches, 75 at the top and 16 in each bank. The generator checks that no
 change of level or clock goes without a latch.
 
 Capture
@@ -143,6 +143,16 @@ Drop ``scan_en``, keep the test mode set and pulse ``clk`` (and
 memories are never written, so capture leaves the tables untouched.
 ``scan_out`` reads 0 while ``scan_en`` is low. Raise ``scan_en`` before you
 sample the first unload bit.
+
+The sign-off times ``scan_en`` in ``shift`` with the same 4 ns as
+``scan_in``. On the routed top of tap-rebuild its worst setup slack at the
+slow corner is 1.49 ns (into the gate of ``scan_out[14]``, so every scan flop
+and clock gate has more), so leave at least 8.5 ns from the last shift edge
+to the first capture pulse, with ``scan_en`` falling within 4 ns of that
+shift edge. Its worst hold slack in flat timing is 87 ps at the fast corner
+with ``scan_en`` changing at the clock edge itself, so ``scan_en`` may rise
+at the capture pulse or at any time after it that is at least 4.5 ns before
+the next shift edge.
 
 TAP
 ---
@@ -158,7 +168,8 @@ period after it changes, as the Integration notes ask (section Clocks).
 
 The ``captures`` and ``update`` columns are read from the RTL. TEST_MODE
 loads the current test mode at Capture-DR and sets it from the shifted bit at
-Update-DR. BIST_START requests a run when a 1 is shifted in.
+Update-DR. BIST_START requests a run when a 1 is shifted in. Both take effect
+on the falling edge of ``tap_tck`` in Update-DR.
 
 Sequences
 ~~~~~~~~~
@@ -218,21 +229,19 @@ BIST_START to the AXI read of STATUS that first shows BIST_DONE.
    :header-rows: 2
 
 The bench run is the ``bist`` test of the top-level testbench on the RTL, in
-the whole sign-off run of top-eco. It requests the run with 33 results still
+the whole sign-off run of tap-rebuild. It requests the run with 33 results still
 waiting, so it includes the drain. The gate-level run is
-``scripts/bist_gates.sh`` on the routed netlists of top-eco, with an empty
+``scripts/bist_gates.sh`` on the routed netlists of tap-rebuild, with an empty
 pipeline and no memory failing.
 
 Known gaps
 ~~~~~~~~~~
 
-The whole sign-off run of top-channel-clocks missed two shift timing checks
-at the ports: the ``scan_out`` budget by 28.9 ps at the slow corner and hold
-from ``scan_in`` by 24.7 ps at the typical corner. On the top rebuilt with
-return flops (runs/top-closure) the ``scan_out`` budget is met, and hold from
-``scan_in`` still misses by 18.1 ps at the typical corner, which the routed
-ECO is to repair. No ATPG run has
-been made on these netlists, so no pattern count or coverage is given here.
+In the whole sign-off run of tap-rebuild every port budget of ``shift`` is
+met. Hold in ``shift`` misses by 0.5 ps at the typical corner on
+``s_axi_wdata[16]`` and by 7.9 ps at the fast corner on a probe channel
+stage, the same paths as in the functional modes. No ATPG run has been made
+on these netlists, so no pattern count or coverage is given here.
 
 Generated files
 ---------------

@@ -329,3 +329,23 @@ files made the run.
      - 0 (routing); drc: none beyond the stock rules
      - 5,748 (cells outside the banks)
      - top-eco-rounds
+   * - Bank with the MBIST start mend, rebuilt from an empty build (files of 53118ae)
+     - ``probe_bank``
+     - GDS, views; sign-off run whole (SIGNOFF PASS)
+     - +36.6 (est.)
+     - 0
+     - +6.4 (est.)
+     - 0
+     - 0 (routing); drc: none beyond the stock rules
+     - 2,342.2
+     - tap-rebuild
+   * - Top with the TAP mends, the 50 um bump array and scan_en timed, rebuilt from an empty build and finished by the routed ECO (edca98f)
+     - ``coucal_pcl``
+     - GDS; sign-off run whole (SIGNOFF OPEN: slack, electrical)
+     - +3.2 (est.)
+     - 0
+     - -7.9 (est., fast, 2 endpoints)
+     - 0
+     - 0 (routing); drc: none beyond the stock rules
+     - 5,776 (cells outside the banks)
+     - tap-rebuild

@@ -10,16 +10,17 @@ partition `probe_bank`, each with four 256-word memories.
 
 ![Routed top level, north at the top: trie memories in two rows, four banks below](runs/coucal_pcl_route.png)
 
-**Not signed off.** The bank signs off whole (SIGNOFF PASS, run again on the
-files of ebafd8d with the same figures as in runs/bank-grid-bist). The top of
-ebafd8d, built with that bank and finished by the routed ECO, gives SIGNOFF
-OPEN on its whole sign-off run (runs/top-eco-rounds): 27 checks pass, and
-slack and electrical are open by one endpoint and one pin. Setup is met in
-every mode at both corners (+0.9 ps). Hold misses by 1.2 ps at the fast
-corner on one AXI input (`s_axi_wdata[24]` into `u_axi.write_data[24]`), and
-one pin is over the slew limit (`place14038/A`, 0.327 ns against 0.32 ns).
-Flat timing fails on that hold path and on a scan path into `u_bank0` in the
-functional modes (-1.0 ps). Open items stand in `signoff/pending`.
+**Not signed off.** Both levels were rebuilt from the files of edca98f
+(bank of 53118ae) with the TAP mends, the bumps on one 50 um array and
+`scan_en` timed in shift (runs/tap-rebuild). The bank signs off whole
+(SIGNOFF PASS, 28 checks). The top, finished by the routed ECO, gives SIGNOFF
+OPEN with 27 checks passing, and slack and electrical open. Setup is met in
+every mode at both corners (+3.2 ps). Hold misses by 7.9 ps at the fast
+corner on two endpoints of one probe channel stage and by 0.5 ps at the
+typical corner on one AXI input, and five pins are over the slew limit at
+the slow corner (worst 0.332 ns against 0.32 ns). Flat timing fails on that
+hold and on -5.5 ps of setup from `result_ready`. Open items stand in
+`signoff/pending`.
 
 Release 1.0 is commit b27c61a (runs/release-1.0). It was built from a clean
 clone by `make signoff SIGNOFF_RELEASE=1` and `make views`, and repeated the
@@ -42,27 +43,27 @@ on the memories' typical-only timing views.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained lookups | at least 0.5 a cycle | 0.5 at depths 8 and 14 | `make bench-depth` in the CI rehearsal, 566e14d |
-| Latency without contention | at most 28 cycles | 26 (eight tuples in one bank, and all 32) | sign-off bench, 1f56e34 |
-| BIST through the TAP | at most 25,000 cycles | 20,856 (bench); 20,508 on the routed netlists, no memory failing | sign-off bench and `scripts/bist_gates.sh`, top-eco-rounds, ebafd8d |
-| BIST detects faulty memory cells | every injected fault reported for its memory alone | 15 of 15 faults (stuck at 0 and 1, transition, decoder, coupling in a trie, a rule and a port memory) on RTL and on the routed netlists of 7cf8de9 | `make bench-faults`, `scripts/bist_gates.sh --faults`, 1f56e34 |
-| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass at both levels; bank survivors 16 and 90 (26 killed by the fault run) | CI rehearsal, 566e14d; mutant-survivors |
-| Four-state reset (Icarus) | no unknown control output | none | `scripts/reset_xcheck.sh` in the CI rehearsal, files of 41ad691 |
-| Bank timing | 0 ps | setup +43.3 / +229.1 ps, hold +30.0 / +8.0 ps, slow / fast (est.); flat timing met in every mode | bank-grid-bist and `scripts/flat_timing.sh`, 41ad691; sign-off run again on the files of ebafd8d with the same setup and hold |
-| Top setup at placement | no worse than -42 ps | +4.3 ps (est.) | flow's placement repair, top-tracker-merge, b9eae44 |
-| Top setup and hold at global routing | 0 ps | -117.8 ps on the flow's merged constraints after three rounds of repair and reroute, all of it the hop from `u_bank1`'s scan output that the sign-off modes drop (next worst -22.1 ps, `u_bank2/test_mode`); hold +10.0 ps; 22 slew misses; no overflow | top-eco-rounds, ebafd8d |
-| Top setup and hold, routed | 0 ps | before the ECO (its own timing): setup -10.3 ps, hold -33.2 ps; after it, in sign-off: setup +0.9 ps (slow), hold -1.2 ps (fast, one endpoint, `s_axi_wdata[24]` into `u_axi.write_data[24]`) (est.) | sign-off, top-eco-rounds, ebafd8d |
-| Slew | at most 0.32 ns | 1 pin over at the slow corner (`place14038/A`, 0.327 ns), against 18 on the flow's route | sign-off, top-eco-rounds, ebafd8d |
-| Port register skew and clock pin slew | 5% of the period; 60 ps | both pass (sign-off `clocks`: 34.3 ps on `clk` against 41.7 ps, clock pins up to 56.1 ps); flat, 32.8 ps on `clk` | sign-off and `scripts/flat_timing.sh`, top-eco-rounds, ebafd8d |
-| Outline | strip of about 5:1 | 4.90:1 | floorplan step and `make top-check`, top-eco-rounds, ebafd8d (placement of b9eae44) |
-| Channels | at most 12 um | 35 gaps beside blocks, widest 12.000 um (east of the banks 11.934 um) | `make top-check`, top-eco-rounds, ebafd8d (placement of b9eae44) |
-| Bank utilization | 54% | 54.0% at the floorplan, 57.6% routed | bank-grid-bist, 41ad691 |
-| Pin sides and SLVT share | key west, result east in the northern third, rest north; at most 32% | met; top 11.9% placed, bank 18.3% synthesised | `make top-check`, top-eco-rounds, ebafd8d; bank-first-synthesis |
-| Scan chains | 16, within eight flops | 16 chains of 1,172 to 1,175 flops (363 to 364 at the top), 70 lockup latches at the top; shift through every chain of the routed netlists passes | `make top-check` and `scripts/scan_shift.sh`, top-eco-rounds, ebafd8d |
-| Static drop, sign-off load | 0.6% bank, 1.8% top | bank 0.25% VDD, 0.25% VSS; top 0.71% VDD, 1.15% VSS | sign-off `ir`, bank-grid-bist (run again at ebafd8d) and top-eco-rounds, ebafd8d |
-| Static drop at 1.25 times the heavier load (BIST) | 0.75% bank, 2.25% top, 3% in all | bank 0.37% VDD, 0.38% VSS; top 0.79% VDD (lookups) and 0.97% VSS (BIST); in all 1.12% VDD and 1.34% VSS (BIST) | `scripts/bist_power.sh` and `scripts/ir_load.sh`, top-eco-rounds, ebafd8d |
-| DRC, LVS, routing | clean | top: no violation after the ECO's detailed route (600,587 um); LVS, routing and drc pass | top-eco-rounds, ebafd8d |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS; top SIGNOFF OPEN (27 checks pass; open: slack, one hold endpoint at -1.2 ps; electrical, one pin over the slew limit) | bank-grid-bist, run again at ebafd8d; top-eco-rounds, ebafd8d |
+| Sustained lookups | at least 0.5 a cycle | 0.5 at depths 8 and 14 | `make bench-depth`, 53118ae |
+| Latency without contention | at most 28 cycles | 26 (eight tuples in one bank, and all 32) | sign-off bench, tap-rebuild, edca98f |
+| BIST through the TAP | at most 25,000 cycles | 20,856 (bench); 20,496 on the routed netlists, no memory failing | sign-off bench and `scripts/bist_gates.sh`, tap-rebuild, edca98f |
+| BIST detects faulty memory cells | every injected fault reported for its memory alone | 15 of 15 faults (stuck at 0 and 1, transition, decoder, coupling in a trie, a rule and a port memory) on RTL (53118ae) and on the routed netlists of 7cf8de9 | `make bench-faults`, 53118ae; `scripts/bist_gates.sh --faults`, 1f56e34 |
+| Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass at both levels; top survivors 94 and 101, bank survivors 16 and 90 | function checks of 53118ae; mutant-survivors |
+| Four-state reset (Icarus) | no unknown control output | none | `scripts/reset_xcheck.sh`, tap-rebuild, 53118ae |
+| Bank timing | 0 ps | setup +36.6 / +272.2 ps, hold +31.5 / +6.4 ps, slow / fast (est.); `scan_en` in shift +2,799.5 ps setup (slow), +16.4 ps hold (typical); flat timing met in every mode | sign-off and `scripts/flat_timing.sh`, tap-rebuild, 53118ae |
+| Top setup at placement | no worse than -42 ps | +4.3 ps (est.) | flow's placement repair, top-tracker-merge, b9eae44 (not read again on the rebuild) |
+| Top setup and hold at global routing | 0 ps | -60.4 ps on the flow's merged constraints after three rounds of repair and reroute, all of it the hop from `u_bank1`'s scan output that the sign-off modes drop (next worst +20.2 ps); hold +10.0 ps; 18 slew misses; no overflow | tap-rebuild, edca98f |
+| Top setup and hold, routed | 0 ps | before the ECO (its own timing): setup -4.6 ps, hold -33.5 ps; after it, in sign-off: setup +3.2 ps (slow), hold -7.9 ps (fast, two endpoints, `u_dispatch.g_bank[1].issued_key[30]` into `u_pipe.bank_probe_key[150]`) and -0.5 ps (typical, `s_axi_wdata[16]`) (est.); `scan_en` in shift +1,491.6 ps setup, +86.7 ps hold (flat) | sign-off and `scripts/flat_timing.sh`, tap-rebuild, edca98f |
+| Slew | at most 0.32 ns | 5 pins over at the slow corner (`wire15070/A`, 0.332 ns), against 19 on the flow's route | sign-off, tap-rebuild, edca98f |
+| Port register skew and clock pin slew | 5% of the period; 60 ps | both pass (sign-off `clocks`: 28.6 ps on `clk` against 41.7 ps, clock pins up to 36.9 ps); flat, 31.2 ps on `clk` | sign-off and `scripts/flat_timing.sh`, tap-rebuild, edca98f |
+| Outline | strip of about 5:1 | 4.90:1 | floorplan step and `make top-check`, tap-rebuild, edca98f |
+| Channels | at most 12 um | 35 gaps beside blocks, widest 12.000 um | `make top-check`, tap-rebuild, edca98f |
+| Bank utilization | 54% | 54.1% at the floorplan, 54.3% placed, 58.1% routed | `make bank-check-routed` and sign-off, tap-rebuild, 53118ae |
+| Pin sides and SLVT share | key west, result east in the northern third, rest north; at most 32% | met; top 16.3% placed; bank 11.1% placed, 8.1% routed | `make top-check` and `make bank-check-routed`, tap-rebuild, edca98f and 53118ae |
+| Scan chains | 16, within eight flops | 16 chains of 1,172 to 1,175 flops (363 to 364 at the top), 75 lockup latches at the top; shift through every chain of the routed netlists passes | `make top-check` and `scripts/scan_shift.sh`, tap-rebuild, edca98f |
+| Static drop, sign-off load | 0.6% bank, 1.8% top | bank 0.24% VDD, 0.30% VSS; top 1.12% VDD, 1.05% VSS, on 23 VDD and 22 VSS bumps of one 50 um array | sign-off `ir`, tap-rebuild, 53118ae and edca98f |
+| Static drop at 1.25 times the heavier load (BIST) | 0.75% bank, 2.25% top, 3% in all | bank 0.37% VDD, 0.38% VSS; top 1.01% VDD (lookups) and 1.16% VSS (BIST); in all 1.34% VDD and 1.54% VSS (BIST) | `scripts/bist_power.sh` and `scripts/ir_load.sh`, tap-rebuild, edca98f |
+| DRC, LVS, routing | clean | top: no violation after the ECO's detailed route (607,219 um); LVS, routing and drc pass at both levels | tap-rebuild, edca98f |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS (28 checks); top SIGNOFF OPEN (27 checks pass; open: slack, hold -7.9 ps on two endpoints; electrical, five pins over the slew limit) | tap-rebuild, 53118ae and edca98f |
 | Release bars | nothing open | bank SIGNOFF FAIL at b27c61a (gate-level fault run), SIGNOFF PASS at cc68010 on the same database; top SIGNOFF FAIL (slack, electrical, levels) | release-1.0, b27c61a and cc68010 |
 
 The specification's clock-path slew limit is not set in the constraints
@@ -90,7 +91,7 @@ read_slang, Verilator, Icarus Verilog, KLayout, GNU make and ImageMagick's
 |---|---|
 | `make ci` | The CI checks (about 20 minutes on 15 cores), which `.ci/run` calls: design, bench, mutants and coverage at both levels, the bank flow through global placement with its checks, early sign-off of both levels, the floorplan check, the queue-depth workload at 8 and 14, the memory fault runs, the four-state reset check |
 | `make signoff` | Both levels from the sources to GDS, the whole sign-off of each, then the project's own checks (`scripts/signoff.sh`, hours, outside CI; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` applies the release bars to both levels' runs) |
-| `make bench` | The ten testbench runs on the RTL |
+| `make bench` | The twelve testbench tests on the RTL, each in a run of its own |
 | `make bench-depth` | The sustained workload at `PROBE_QUEUE_DEPTH` 8 and 14 |
 | `make bench-faults` | Fifteen BIST runs, each with one memory fault chosen by plusarg (`tests/cases/memory_faults.txt`) |
 | `make bank-place`, `make top-place` | A level through placement |
@@ -102,9 +103,10 @@ read_slang, Verilator, Icarus Verilog, KLayout, GNU make and ImageMagick's
 | `make bank-signoff` | The whole sign-off of the bank |
 | `make bank-abstract` | The bank's LEF and slow, typical and fast Liberty, one corner a session |
 | `make bank-check`, `make top-check` | Floorplan, pin, layer, SLVT and scan-chain checks of a placed level; the top's also checks that every row rail has a via to the straps at least every 12 um |
+| `make bank-check-routed` | The bank check with the SLVT share of the routed bank as well |
 | `scripts/reset_xcheck.sh` | Four-state reset simulation in Icarus |
 | `scripts/scan_shift.sh LEVEL OUT NETLIST [BANK_NETLIST]` | Scan shift through every chain of a netlist (the top with the bank's netlist) |
-| `scripts/flat_timing.sh LEVEL OUT` | Flat timing of a level and the levels below it in sta, every mode at both corners, with the port-register skew |
+| `scripts/flat_timing.sh LEVEL OUT` | Flat timing of a level and the levels below it in sta, every mode at both corners, with the port-register skew and the setup and hold of `scan_en` in shift |
 | `scripts/bist_gates.sh OUT TOP_NETLIST BANK_NETLIST` | BIST started and read through the TAP on the netlists of both levels (`--faults CASES` for the fault runs) |
 | `scripts/bist_power.sh OUT` | Instance power in all-macro BIST from a window of BIST on the routed netlists |
 | `scripts/ir_load.sh LEVEL OUT [BANK_CSV]` | Static drop at 1.25 times the stated load in lookups and in BIST, against each level's share of 3% |
@@ -113,7 +115,7 @@ read_slang, Verilator, Icarus Verilog, KLayout, GNU make and ImageMagick's
 database of the stage before it, and is redone when the content of its
 committed inputs changes (content stamps under `build/stamps`). Results repeat
 exactly only at the thread count that each stage ran at, so the counts are
-pinned: the bank at 4 (`FLOW_CORES`), the top at 8 up to global routing
+pinned: the bank at 8 (`probe_bank_CORES`), the top at 8 up to global routing
 (`coucal_pcl_CORES`) and at 14 in detailed routing and the ECO
 (`coucal_pcl_ROUTE_CORES`, `TOP_ECO_CORES`). Detailed routing of the top needs
 about 27 GB at that count, so run it alone.
