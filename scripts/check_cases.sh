@@ -183,9 +183,10 @@ run_ir_load_bad_line() {
     "$1/tree/scripts/ir_load.sh" probe_bank "$1/ir"
 }
 
-# Bank floorplan check with a memory lifted off the core edge
+# Bank floorplan check with a memory lifted off the core edge and a gate on a scan input
 expect[bank_check]='^check: [0-9]+ failures$
-^check: FAIL macro u_match\.u_ports_way0\.u_macro is not flush with a core edge$'
+^check: FAIL macro u_match\.u_ports_way0\.u_macro is not flush with a core edge$
+^check: FAIL chain 3: scan_in reaches 2 loads, not one SI$'
 make_bank_check() {
   edit_odb "$cases/check_bank_check.tcl" "$CASES_BANK_RESULTS/3_place.odb" "$1/3_place.odb"
 }

@@ -232,6 +232,20 @@ for { set chain 0 } { $chain < $::setup(scan_chains) } { incr chain } {
     continue
   }
   set net [$in_term getNet]
+
+  # The scan input must reach one flop's SI alone, whose SE is on scan_en,
+  # since the top's functional modes drop every path through it
+  set loads [net_loads $net]
+  if { [llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] != "SI" } {
+    fail "chain $chain: scan_in reaches [llength $loads] loads, not one SI"
+  } else {
+    set first [[lindex $loads 0] getInst]
+    set enable [net_driver_port [[$first findITerm SE] getNet]]
+    if { $enable != $::setup(scan_enable) } {
+      fail "chain $chain: the first flop [$first getName] takes SE from {$enable}, not $::setup(scan_enable)"
+    }
+  }
+
   set length 0
   set latches 0
   set last ""
@@ -304,7 +318,9 @@ slvt_share $block placed
 if { [info exists ::env(FLOW_ROUTED_ODB)] } {
   set routed_db [odb::dbDatabase_create]
   odb::read_db $routed_db $::env(FLOW_ROUTED_ODB)
-  slvt_share [[$routed_db getChip] getBlock] routed
+  set routed_block [[$routed_db getChip] getBlock]
+  puts [format "check: routed utilization %.2f%%" [utilization $routed_block]]
+  slvt_share $routed_block routed
   odb::dbDatabase_destroy $routed_db
 }
 

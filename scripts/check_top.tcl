@@ -301,42 +301,6 @@ if { $share > $::setup(slvt_limit) } {
   fail [format "SLVT share %.1f%% is over %.0f%%" $share $::setup(slvt_limit)]
 }
 
-# Loads of a net through buffers and inverters
-proc net_loads { net } {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set inst [$iterm getInst]
-    if { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
-      set output [[$inst findITerm Y] getNet]
-      if { $output != "NULL" } {
-        set loads [concat $loads [net_loads $output]]
-      }
-    } else {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-# Port that drives a net through buffers, if any
-proc net_driver_port { net } {
-  while { $net != "NULL" } {
-    set ports [$net getBTerms]
-    if { [llength $ports] > 0 } {
-      return [[lindex $ports 0] getName]
-    }
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] } {
-      return ""
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return ""
-}
-
 # Scan chains: scan_in, the top's runs, the banks in order and the scan_out gate
 source [file dirname [info script]]/scan_trace.tcl
 foreach clock $::setup(scan_clocks) {

@@ -294,13 +294,20 @@ for mode in "${modes[@]}"; do
             ;;
           excepted_endpoints)
             [[ $first =~ $number ]] || fail "$name: unparsed $key '$first'"
-            say "$name: $first scan inputs reached only from the banks' scan outputs, whose paths the SDC drops, see $session/excepted.rpt"
+            say "$name: $first scan inputs reached only across the banks' scan ports, whose paths the SDC drops, see $session/excepted.rpt"
             ;;
           scan_en)
             [[ $second =~ $number ]] || fail "$name: unparsed scan_en $first slack '$second'"
             value[scan_en_$first]=$second
             say "$name: scan_en $first slack $second ps at $third, see $session/scan_en_$first.rpt"
             below "$second" 0 && fail "$name: scan_en $first slack $second ps"
+            ;;
+          own_latency_reads)
+            [[ $first =~ $number ]] && ((first > 0)) || fail "$name: unparsed $key '$first'"
+            ;;
+          budget_reference)
+            [[ -n $second ]] || fail "$name: unparsed $key '$first'"
+            say "$name: port budgets of $first count from $second, as in sign-off"
             ;;
           physical_only_cells)
             say "$name: $first physical-only cells (taps, fillers, decaps) linked without a view"

@@ -85,12 +85,55 @@ if {$level eq "coucal_pcl"} {
 }
 lap spef
 
+# Registers of the level itself
+# Sign-off reads the level with its partitions and memories as blocks, so only these registers
+# set its mean clock arrival.
+set partitions {}
+if {$level eq "coucal_pcl"} {
+  set partitions [lmap bank $banks {get_full_name $bank}]
+}
+proc own_register {pin} {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property [get_lib_cells -of_objects $cell] is_memory]} {
+    return 0
+  }
+  foreach partition $::partitions {
+    if {[string match $partition/* [get_full_name $cell]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Count the port budgets from the same registers as sign-off
+# The SDC sources the sign-off helper, whose at_mean_arrival takes the register nearest the mean
+# clock arrival. Read flat, the banks' flops moved that mean at the top and put the budgets of
+# result_ready 8.7 ps later than in sign-off (runs/top-finish). Each time the helper is sourced,
+# its list of register latencies is therefore cut to the level's own registers.
+proc own_latencies {command code result operation} {
+  if {[file tail [lindex $command end]] ne "sdc.tcl" || [info commands ::clock_arrival::latencies] eq ""} {
+    return
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set own {}
+    dict for {clock pins} [all_latencies $skip] {
+      dict for {pin corners} $pins {
+        if {[::own_register $pin]} {
+          dict set own $clock $pin $corners
+        }
+      }
+    }
+    return $own
+  }
+  incr ::own_latency_reads
+}
+set own_latency_reads 0
+trace add execution source leave own_latencies
+
 # Read the constraints
 # The port budgets in the SDC count from the mean clock arrival, which the helper it sources only
 # measures once clock_tree_built is set. It then propagates the clocks itself.
-# The helper's at_mean_arrival takes a register near the mean, and sta and openroad take different
-# ones (about 3.9 ps apart in the bank's slow-corner budgets), so flat figures can differ from the
-# sign-off command's by that much.
 note "reading [file tail $env(FLAT_SDC)]"
 set clock_tree_built 1
 read_sdc $env(FLAT_SDC)
@@ -102,6 +145,16 @@ foreach clock [all_clocks] {
 }
 record sdc_propagated_clocks $propagated [llength [all_clocks]]
 set_propagated_clock [all_clocks]
+trace remove execution source leave own_latencies
+if {$own_latency_reads == 0} {
+  error "the SDC did not source the sign-off helper, so the port budgets' registers are unknown"
+}
+record own_latency_reads $own_latency_reads
+foreach name [array names ::clock_arrival::chosen] {
+  lassign [split $name ,] clock pin
+  note "port budgets of $clock count from $pin"
+  record budget_reference $clock $pin
+}
 lap sdc
 
 # Derate cells and nets
@@ -191,16 +244,28 @@ set allowed_endpoints {u_reset.u_core_sync.stage1*/D u_reset.u_axi_sync.stage1*/
 set others 0
 set report [open $session/allowed.rpt w]
 
-# Allow scan inputs reached only from a bank's scan outputs
-# The functional modes drop every path through the banks' scan outputs, since each ends on one
-# scan input whose SE is held low, and OpenSTA then lists that endpoint as unconstrained.
+# Allow scan inputs reached only across a bank's scan ports
+# The functional modes drop every path through the banks' scan inputs and outputs, since each
+# ends on one scan input whose SE is held low, and OpenSTA then lists that endpoint as
+# unconstrained. Such an endpoint at the top is reached only from inside the banks, and one inside
+# a bank only from outside it.
 proc bank_scan_only {name} {
   set starts [get_fanin -to [get_pins $name] -startpoints_only -only_cells -flat]
   if {[llength $starts] == 0} {
     return 0
   }
+  set home ""
+  foreach partition $::partitions {
+    if {[string match $partition/* $name]} {
+      set home $partition
+    }
+  }
   foreach cell $starts {
-    if {![string match u_bank* [get_full_name $cell]]} {
+    set start [get_full_name $cell]
+    if {$home eq "" && ![string match u_bank* $start]} {
+      return 0
+    }
+    if {$home ne "" && [string match $home/* $start]} {
       return 0
     }
   }
@@ -330,6 +395,9 @@ if {$mode eq "func"} {
     set fall [sta::time_sta_ui [$clock time fall]]
     foreach {edge offset} [list -rise_clock 0 -fall_clock $fall] {
       foreach pin [all_registers $edge $clock -edge_triggered -clock_pins] {
+        if {![own_register $pin]} {
+          continue
+        }
         set register [get_full_name [get_cells -of_objects $pin]]
         dict set arrivals $register [arrival $pin $offset]
       }

@@ -61,3 +61,39 @@ proc scan_loads { net } {
   }
   return $loads
 }
+
+# Loads of a net through buffers and inverters
+proc net_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+      set output [[$inst findITerm Y] getNet]
+      if { $output != "NULL" } {
+        set loads [concat $loads [net_loads $output]]
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Port that drives a net through buffers, if any
+proc net_driver_port { net } {
+  while { $net != "NULL" } {
+    set ports [$net getBTerms]
+    if { [llength $ports] > 0 } {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] } {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
