@@ -13,8 +13,8 @@ coucal_pcl_ORFS_ARGS = BANK_VIEWS=$(probe_bank_VIEWS)
 coucal_pcl_CORES ?= 8
 coucal_pcl_ROUTE_CORES ?= 14
 
-# The final database is the routed ECO's
-coucal_pcl_FINAL_INPUT := 5_4_eco.odb
+# The final database is the finishing step's, after the routed ECO
+coucal_pcl_FINAL_INPUT := 5_5_finish.odb
 coucal_pcl_FINAL_STEPS := do-6_final.sdc do-6_report
 
 $(eval $(call flow_level,coucal_pcl,base,$(coucal_pcl_SOURCES)))
@@ -48,24 +48,50 @@ $(coucal_pcl_RESULTS)/5_4_eco.odb: $(coucal_pcl_RESULTS)/5_route.odb $(STAMP_DIR
 		ECO_STEP=report ECO_INPUT=5_4_eco.odb ECO_MODE=$$mode $(coucal_pcl_ECO) \
 			RUN_LOG_NAME_STEM=5_4_eco_report_$$mode run || exit 1; \
 	done
-	cp $(coucal_pcl_RESULTS)/5_4_eco.odb $(coucal_pcl_RESULTS)/6_1_fill.odb
-	cp $(coucal_pcl_RESULTS)/5_route.sdc $(coucal_pcl_RESULTS)/6_1_fill.sdc
 	@cat $(coucal_pcl_REPORTS)/5_4_eco.rpt
+
+# Finishing swaps on the routed ECO: each sign-off mode in turn, in two passes,
+# swaps cells for twins of the same footprint to clear the hold, setup and
+# slew misses on the ECO's own extraction. Every wire stays as routed, so no
+# route follows and the extraction stays true.
+TOP_FINISH_CORES ?= 4
+coucal_pcl_FINISH = $(call flow_orfs,coucal_pcl,base) NUM_CORES=$(TOP_FINISH_CORES) \
+	CORNERS="slow typical fast" \
+	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(TRIE_LIB) $(probe_bank_VIEWS)/probe_bank_typical.lib' \
+	RUN_SCRIPT=$(CURDIR)/flow/coucal_pcl/finish.tcl
+STAMP_FILES_coucal_pcl-base-finish := $(CURDIR)/flow/coucal_pcl/finish.tcl \
+	$(wildcard $(CURDIR)/constraints/coucal_pcl/*.sdc)
+$(STAMP_DIR)/coucal_pcl-base-finish.md5: $(STAMP_FILES_coucal_pcl-base-finish)
+$(coucal_pcl_RESULTS)/5_5_finish.odb: $(coucal_pcl_RESULTS)/5_4_eco.odb $(STAMP_DIR)/coucal_pcl-base-finish.md5
+	@echo "flow: coucal_pcl finishing swaps on $(TOP_FINISH_CORES) threads"
+	rm -f $(coucal_pcl_REPORTS)/5_5_finish.rpt
+	input=5_4_eco.odb; \
+	for pass in 1 2; do \
+		for mode in $(coucal_pcl_ECO_MODES); do \
+			FINISH_PASS=$$pass FINISH_MODE=$$mode FINISH_INPUT=$$input FINISH_OUTPUT=5_5_finish_$$mode.odb \
+				$(coucal_pcl_FINISH) RUN_LOG_NAME_STEM=5_5_finish_$${mode}_$$pass run || exit 1; \
+			input=5_5_finish_$$mode.odb; \
+		done; \
+	done
+	cp $(coucal_pcl_RESULTS)/5_5_finish_$(lastword $(coucal_pcl_ECO_MODES)).odb $@
+	cp $@ $(coucal_pcl_RESULTS)/6_1_fill.odb
+	cp $(coucal_pcl_RESULTS)/5_route.sdc $(coucal_pcl_RESULTS)/6_1_fill.sdc
+	@cat $(coucal_pcl_REPORTS)/5_5_finish.rpt
 
 # The bank's timing views first count at the clock tree, which allows for the
 # banks' clock latency
 STAMP_FILES_coucal_pcl-base-cts += $(filter %.lib,$(coucal_pcl_BANK_VIEWS))
 $(STAMP_DIR)/coucal_pcl-base-cts.md5: $(coucal_pcl_BANK_VIEWS)
-$(coucal_pcl_RESULTS)/2_floorplan.odb: $(CURDIR)/flow/coucal_pcl/bumps.tcl
+STAMP_FILES_coucal_pcl-base-floorplan += $(CURDIR)/flow/coucal_pcl/bumps.tcl
+STAMP_FILES_coucal_pcl-base-place += $(CURDIR)/flow/coucal_pcl/resize.tcl
 
 # Routing layer hooks
 STAMP_FILES_coucal_pcl-base-route := $(addprefix $(CURDIR)/flow/coucal_pcl/,global_route.tcl grt_repair.tcl detail_route.tcl)
 $(STAMP_DIR)/coucal_pcl-base-route.md5: $(STAMP_FILES_coucal_pcl-base-route)
 $(coucal_pcl_RESULTS)/5_1_grt.odb: $(STAMP_DIR)/coucal_pcl-base-route.md5
-$(coucal_pcl_RESULTS)/3_place.odb: $(CURDIR)/flow/coucal_pcl/resize.tcl
 $(coucal_pcl_RESULTS)/6_final.gds: $(probe_bank_RESULTS)/6_final.gds
 
-.PHONY: top-synth top-floorplan top-place top-timing top-image top-cts top-grt top-route top-eco top-final \
+.PHONY: top-synth top-floorplan top-place top-timing top-image top-cts top-grt top-route top-eco top-finish top-final \
 	top-final-timing
 
 top-synth: coucal_pcl-synth
@@ -87,6 +113,7 @@ top-cts: coucal_pcl-cts
 top-grt: coucal_pcl-grt
 top-route: coucal_pcl-route
 top-eco: $(coucal_pcl_RESULTS)/5_4_eco.odb
+top-finish: $(coucal_pcl_RESULTS)/5_5_finish.odb
 top-final: coucal_pcl-final
 top-final-timing: coucal_pcl-final-timing
 

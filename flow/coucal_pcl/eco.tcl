@@ -272,6 +272,12 @@ eco_note "Route: $::eco_changed cells new, resized or moved, [dict size $touched
 eco_parasitics $block
 eco_mode func
 set before [eco_cells]
+
+# Pick the nets within a tenth of the slew limit
+# The sizes and splits below are judged on placement estimates for the changed
+# nets, and five pins that they left under the limit of 320 ps were over it
+# once routed (runs/tap-rebuild).
+set_max_transition 288 [current_design]
 set slew_nets [eco_slew_nets $::env(REPORTS_DIR)/5_4_eco_slew_start.rpt]
 set resized 0
 dict for {net_name misses} $slew_nets {
