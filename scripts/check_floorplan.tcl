@@ -235,15 +235,9 @@ for { set chain 0 } { $chain < $::setup(scan_chains) } { incr chain } {
 
   # The scan input must reach one flop's SI alone, whose SE is on scan_en,
   # since the top's functional modes drop every path through it
-  set loads [net_loads $net]
-  if { [llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] != "SI" } {
-    fail "chain $chain: scan_in reaches [llength $loads] loads, not one SI"
-  } else {
-    set first [[lindex $loads 0] getInst]
-    set enable [net_driver_port [[$first findITerm SE] getNet]]
-    if { $enable != $::setup(scan_enable) } {
-      fail "chain $chain: the first flop [$first getName] takes SE from {$enable}, not $::setup(scan_enable)"
-    }
+  set reason [single_scan_load $net]
+  if { $reason != "" } {
+    fail "chain $chain: scan_in $reason"
   }
 
   set length 0

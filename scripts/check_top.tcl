@@ -357,16 +357,9 @@ for { set chain 0 } { $chain < $::setup(scan_chains) } { incr chain } {
       # A bank's scan output must reach one flop's SI alone, whose SE is on
       # scan_en, since the functional modes drop every such path
       if { $net != "NULL" } {
-        set loads [net_loads $net]
-        if { [llength $loads] != 1 || [[lindex $loads 0] getMTerm] == "NULL"
-             || [[[lindex $loads 0] getMTerm] getName] != "SI" } {
-          fail "chain $chain: the scan output of [$object getName] reaches [llength $loads] loads, not one SI"
-        } else {
-          set next_flop [[lindex $loads 0] getInst]
-          set enable [net_driver_port [[$next_flop findITerm SE] getNet]]
-          if { $enable != $::setup(scan_enable) } {
-            fail "chain $chain: the flop [$next_flop getName] after [$object getName] takes SE from {$enable}, not $::setup(scan_enable)"
-          }
+        set reason [single_scan_load $net]
+        if { $reason != "" } {
+          fail "chain $chain: the scan output of [$object getName] $reason"
         }
       }
     } else {

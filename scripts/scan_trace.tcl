@@ -97,3 +97,19 @@ proc net_driver_port { net } {
   }
   return ""
 }
+
+# Why a net does not reach one flop's SI alone with SE on the scan enable,
+# or nothing if it does
+proc single_scan_load { net } {
+  set loads [net_loads $net]
+  if { [llength $loads] != 1 || [[lindex $loads 0] getMTerm] == "NULL"
+       || [[[lindex $loads 0] getMTerm] getName] != "SI" } {
+    return "reaches [llength $loads] loads, not one SI"
+  }
+  set flop [[lindex $loads 0] getInst]
+  set enable [net_driver_port [[$flop findITerm SE] getNet]]
+  if { $enable != $::setup(scan_enable) } {
+    return "reaches [$flop getName], which takes SE from {$enable}, not $::setup(scan_enable)"
+  }
+  return ""
+}
