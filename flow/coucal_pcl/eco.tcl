@@ -406,18 +406,6 @@ eco_note "Route: [dict size $split_nets] nets still over the slew limit, $split 
 
 eco_legalize $block $before
 
-# Repair hold again after the sizes and splits
-# A larger driver or a split speeds a long channel net. With hold repaired
-# only before them, the channel stages behind such nets went from +4.1 ps to
-# -16.6 ps of hold once routed (runs/top-finish).
-eco_parasitics $block
-eco_state "route, sizes and splits"
-set before_hold [eco_cells]
-set_dont_use {*DFF* SDF* DHL* DLL* ICG*}
-repair_timing -hold -hold_margin 4 -max_buffer_percent 5 -verbose
-eco_state "route, hold repaired"
-eco_legalize $block $before_hold
-
 # Route the changed nets in the global router
 # A new global route of the whole top put fewer nets on M7 than the flow's
 # and left 418 slew misses (runs/top-eco), so every unchanged net keeps the
