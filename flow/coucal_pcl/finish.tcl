@@ -216,18 +216,21 @@ proc finish_slack { inst side } {
 }
 
 # Data cells of a path, the endpoint first
-# Flops, latches, clock gates and the clock network keep their masters, since
-# their clock pins load the clock tree.
-proc finish_path_cells { path } {
+# Latches, clock gates and the clock network keep their masters. For hold the
+# launching flop comes last, since a slower twin of the same footprint loads
+# its clock leaf about as much.
+proc finish_path_cells { path side } {
   set cells {}
-  foreach point [lreverse [lrange [get_property $path points] 1 end]] {
+  set points [lrange [get_property $path points] 1 end]
+  foreach point [lreverse $points] {
     set pin [get_property $point pin]
     set inst [get_cells -quiet -of_objects $pin]
     if { $inst == "" } {
       continue
     }
     set master [get_property $inst ref_name]
-    if { [regexp {^(DFF|SDF|DLL|DHL|ICG|ASYNC)} $master] || ![regexp {_ASAP7_75t_} $master] } {
+    set launch [expr { $side == "min" && $point == [lindex $points 0] && [regexp {^(DFF|SDF)} $master] }]
+    if { (!$launch && [regexp {^(DFF|SDF|DLL|DHL|ICG)} $master]) || ![regexp {_ASAP7_75t_} $master] } {
       continue
     }
     if { [lsearch -exact $cells [get_full_name $inst]] < 0 } {
@@ -302,7 +305,7 @@ proc finish_repair { side } {
     while { [get_property $endpoint slack_$side] < $margin } {
       set path [lindex [find_timing_paths -path_delay $side -to $endpoint -group_path_count 1] 0]
       set swapped 0
-      foreach name [finish_path_cells $path] {
+      foreach name [finish_path_cells $path $side] {
         if { [dict exists $tried $endpoint_name $name] } {
           continue
         }
