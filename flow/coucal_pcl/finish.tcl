@@ -191,10 +191,15 @@ proc finish_vias_fit { inst master } {
 set wire_decoder [odb::dbWireDecoder]
 
 # Worst slack through an instance and through the drivers of its inputs
-# A swap changes the cell's delay and its input load, so both are read.
+# A swap changes the cell's delay and its input load, so both are read. A
+# flop's clock pin and its clock leaf are left out, since every path of the
+# leaf passes there.
 proc finish_slack { inst side } {
   set pins {}
   foreach pin [get_pins -of_objects $inst] {
+    if { [get_property $pin is_clock] } {
+      continue
+    }
     lappend pins $pin
     if { [get_property $pin direction] == "input" } {
       set net [get_nets -quiet -of_objects $pin]
@@ -217,11 +222,12 @@ proc finish_slack { inst side } {
 
 # Data cells of a path, the endpoint first
 # Latches, clock gates and the clock network keep their masters. For hold the
-# launching flop comes last, since a slower twin of the same footprint loads
-# its clock leaf about as much.
+# launching and the capturing flop come last, since a twin of the same
+# footprint loads its clock leaf about as much.
 proc finish_path_cells { path side } {
   set cells {}
   set points [lrange [get_property $path points] 1 end]
+  set flops {}
   foreach point [lreverse $points] {
     set pin [get_property $point pin]
     set inst [get_cells -quiet -of_objects $pin]
@@ -229,15 +235,19 @@ proc finish_path_cells { path side } {
       continue
     }
     set master [get_property $inst ref_name]
-    set launch [expr { $side == "min" && $point == [lindex $points 0] && [regexp {^(DFF|SDF)} $master] }]
-    if { (!$launch && [regexp {^(DFF|SDF|DLL|DHL|ICG)} $master]) || ![regexp {_ASAP7_75t_} $master] } {
+    set end [expr { $point == [lindex $points 0] || $point == [lindex $points end] }]
+    if { $side == "min" && $end && [regexp {^(DFF|SDF)} $master] } {
+      lappend flops [get_full_name $inst]
+      continue
+    }
+    if { [regexp {^(DFF|SDF|DLL|DHL|ICG)} $master] || ![regexp {_ASAP7_75t_} $master] } {
       continue
     }
     if { [lsearch -exact $cells [get_full_name $inst]] < 0 } {
       lappend cells [get_full_name $inst]
     }
   }
-  return $cells
+  return [concat $cells $flops]
 }
 
 # Try each twin of a cell and keep the best one
