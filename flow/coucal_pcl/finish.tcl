@@ -226,7 +226,7 @@ proc finish_slack { inst side } {
 # footprint loads its clock leaf about as much.
 proc finish_path_cells { path side } {
   set cells {}
-  set points [lrange [get_property $path points] 1 end]
+  set points [get_property $path points]
   set flops {}
   foreach point [lreverse $points] {
     set pin [get_property $point pin]
@@ -237,7 +237,9 @@ proc finish_path_cells { path side } {
     set master [get_property $inst ref_name]
     set end [expr { $point == [lindex $points 0] || $point == [lindex $points end] }]
     if { $side == "min" && $end && [regexp {^(DFF|SDF)} $master] } {
-      lappend flops [get_full_name $inst]
+      if { [lsearch -exact $flops [get_full_name $inst]] < 0 } {
+        lappend flops [get_full_name $inst]
+      }
       continue
     }
     if { [regexp {^(DFF|SDF|DLL|DHL|ICG)} $master] || ![regexp {_ASAP7_75t_} $master] } {
