@@ -309,3 +309,48 @@ Where that run has not been made yet, the status table in the README says so.
      - ``make bank-check-routed`` counts the SLVT cells of the placed and
        the routed bank against 32%.
      - ``make bank-check-routed`` and its bad-input case
+   * - DR-29
+     - The routed ECO's last detailed route left hold misses of up to
+       7.9 ps at the fast corner on a probe channel stage and five pins
+       over the slew limit, and no step after that route repaired them.
+       The nets were chosen for a split or a larger driver on placement
+       estimates, and came out slower once routed.
+     - medium
+     - A finishing stage after the ECO swaps cells for twins of the same
+       footprint (threshold voltage, or a buffer's hold cell where its vias
+       still land on pin metal) on the ECO's extraction of its last route,
+       in every mode, so no wire changes and no route follows. The ECO
+       picks nets within a tenth of the slew limit.
+     - Sign-off ``slack`` and ``electrical`` on the finished top, and the
+       finishing report (runs/top-finish)
+   * - DR-30
+     - Flat timing of the top read ``result_ready`` into the tracker 8.7 ps
+       worse than sign-off. The SDC's port budgets count from the register
+       nearest the mean clock arrival, and read flat, the banks' flops and
+       the memories moved that mean, which sign-off takes over the top's
+       own registers.
+     - low
+     - Flat timing takes the mean over the registers that sign-off counts,
+       the level's own, and logs the register that each clock's budgets
+       count from.
+     - ``scripts/flat_timing.sh`` on the finished top (runs/top-finish)
+   * - DR-31
+     - In ``func``, ``capture`` and ``bist`` the path from a top lockup
+       latch into each bank's first scan flop was timed in half a period
+       (-3.5 ps in flat timing), though ``scan_en`` is low in those modes.
+     - low
+     - Those modes drop the paths through the banks' scan inputs, as they
+       do through the scan outputs, with the reason beside the exception.
+       ``shift`` still times them.
+     - The bank floorplan check, which fails if a scan input reaches any
+       load but one scan input on ``scan_en``, and its bad-input case
+   * - DR-32
+     - The routed bank grew to 57.7% utilization (cells and memories) from
+       54.1% at the floorplan, over the 57.6% of an earlier build, since
+       3,568 ``BUFx2`` hold buffers of 260 um2 repaired hold on nearly
+       every scan hop and memory input.
+     - low
+     - The hold repair after the bank's clock tree may use the kit's hold
+       cells, which the flow otherwise bars.
+     - ``make bank-check-routed``, which prints the routed utilization
+       (runs/top-finish)

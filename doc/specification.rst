@@ -479,6 +479,17 @@ run record bank-sizing), and the die width is rounded to a multiple of
 0.432 um, a common multiple of the site width and the M5 pitch, so that the
 top can place the bank on both grids.
 
+The clock tree and the hold repair add about 3.3 points of utilization to a
+bank. Nearly every scan hop and every memory input needs a hold buffer, and
+the repair after the bank's clock tree may use the kit's hold cells
+(``HB1xp67`` to ``HB4xp67``), which the flow otherwise bars with every other
+``xp67`` cell. The resizer takes the buffer with the most delay for its
+area, which is then ``HB4xp67`` (seven sites) in place of ``BUFx2`` (five
+sites). The routed bank of run record top-finish
+holds 2,109 hold cells of 214.6 um2, against 3,568 ``BUFx2`` of 260.1 um2 when
+only ``BUFx2`` served, and its cells and memories fill 57.3% of the core
+(taps and fill left out).
+
 The banks set the width of the top. Every gap beside a block, apart from the
 centre column, is a channel of at most 12 um, and the column east of the
 banks is one of them. A trie memory
@@ -638,8 +649,9 @@ M8. Over a bank the global router still leaves M7 about a third of its
 tracks, and about 700 nets cross ``u_bank0``, so M7 keeps its full capacity in
 the global route while M2 to M6 are reduced by a quarter.
 
-The final database of the top is that of its routed ECO stage (``make
-top-eco``). The routed top is extracted once. Each sign-off mode in turn
+The top is finished on its routed database in two stages, the routed ECO
+(``make top-eco``) and the finishing swaps (``make top-finish``), whose result
+is the final database. The routed top is extracted once. Each sign-off mode in turn
 (``func``, ``shift``, ``capture``, ``bist``) is then repaired at the slow,
 typical and fast corners with its own constraints: ``repair_design``, setup
 repair with a 2 ps margin and hold repair with a 4 ps margin and at most 5%
@@ -652,7 +664,9 @@ top-eco-rounds). Only the new and resized cells are legalized. Repairing
 each mode with its own constraints covers the shift paths, which the flow's
 merged constraints missed.
 
-The last step upsizes the drivers of nets still over the slew limit. A net
+The last step upsizes the drivers of nets within a tenth of the slew limit
+(288 ps), since its sizes are judged on placement estimates for the changed
+nets and routed wires came out slower. A net
 that is still over is a bus bit routed round a bank on M2 and M3, and it gets
 a buffer in the guide cell, inside the core and off the blocks, that lies
 farthest from its pins. The step then routes the changed nets. Every other net keeps the guides of the flow's
@@ -662,6 +676,20 @@ only where a pin has moved, so the step moves the changed cells 40 um towards
 the centre line while the guides are read, and puts them back before the
 incremental route. The detailed router then routes every net along its
 guide, and each mode is timed on the new extraction.
+
+The finishing stage repairs what that route leaves, on the ECO's own
+extraction of it, with no wire changed. Each mode in turn, in two passes,
+swaps cells for twins of the same footprint: a slower threshold voltage
+against hold, a faster one against setup and for the driver of a net over
+the slew limit. ``BUFx2``, ``BUFx3`` and ``BUFx4`` can also become the hold
+cell of their width (``HB2xp67`` to ``HB4xp67``), whose output pin keeps only
+the buffer's outer bar, so such a swap is made only where every via on the
+cell lands on pin metal of the new cell wherever it landed on the old one and
+touches no other shape of it. A swap is kept only where it helps its target,
+keeps the other side's slack through the cell at 2 ps or no worse than
+before, and adds no slew or capacitance miss. Latches, clock gates and the
+clock tree keep their masters, and a flop takes a twin only at either end of
+a hold path, after the cells between.
 
 Power grid
 ----------

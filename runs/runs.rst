@@ -349,3 +349,23 @@ files made the run.
      - 0 (routing); drc: none beyond the stock rules
      - 5,776 (cells outside the banks)
      - tap-rebuild
+   * - Bank with hold cells in the repair after its clock tree, from its clock tree (files of cc67693)
+     - ``probe_bank``
+     - GDS, views; sign-off run whole (SIGNOFF PASS)
+     - +33.0 (est.)
+     - 0
+     - +10.5 (est., fast)
+     - 0
+     - 0 (routing); drc: none beyond the stock rules
+     - 2,296.7
+     - top-finish
+   * - Top with the bank of cc67693, laid out again from its clock tree, finished by the routed ECO and the finishing swaps (0807411)
+     - ``coucal_pcl``
+     - GDS; sign-off run whole (SIGNOFF PASS)
+     - +3.4 (est.)
+     - 0
+     - +0.005 (est., fast)
+     - 0
+     - 0 (routing); drc: none beyond the stock rules
+     - 5,796 (cells outside the banks)
+     - top-finish

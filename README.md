@@ -10,17 +10,15 @@ partition `probe_bank`, each with four 256-word memories.
 
 ![Routed top level, north at the top: trie memories in two rows, four banks below](runs/coucal_pcl_route.png)
 
-**Not signed off.** Both levels were rebuilt from the files of edca98f
-(bank of 53118ae) with the TAP mends, the bumps on one 50 um array and
-`scan_en` timed in shift (runs/tap-rebuild). The bank signs off whole
-(SIGNOFF PASS, 28 checks). The top, finished by the routed ECO, gives SIGNOFF
-OPEN with 27 checks passing, and slack and electrical open. Setup is met in
-every mode at both corners (+3.2 ps). Hold misses by 7.9 ps at the fast
-corner on two endpoints of one probe channel stage and by 0.5 ps at the
-typical corner on one AXI input, and five pins are over the slew limit at
-the slow corner (worst 0.332 ns against 0.32 ns). Flat timing fails on that
-hold and on -5.5 ps of setup from `result_ready`. Open items stand in
-`signoff/pending`.
+**Not signed off yet.** Both levels give SIGNOFF PASS and every own check
+passes on the build of runs/top-finish: the bank of cc67693, laid out again
+from its clock tree with hold cells in its hold repair, and the top of
+0807411, laid out again from its clock tree and finished by the routed ECO
+and the finishing swaps. That build was made stage by stage in a kept build
+folder, not by one `make signoff` from a clean checkout, which is what signs
+the design off. Hold at the fast corner is met by 0.005 ps on one channel
+stage. The bank's routed utilization, 57.3% against the 54% at which it is
+sized, stands in `signoff/pending`.
 
 Release 1.0 is commit b27c61a (runs/release-1.0). It was built from a clean
 clone by `make signoff SIGNOFF_RELEASE=1` and `make views`, and repeated the
@@ -45,25 +43,25 @@ on the memories' typical-only timing views.
 |---|---|---|---|
 | Sustained lookups | at least 0.5 a cycle | 0.5 at depths 8 and 14 | `make bench-depth`, 53118ae |
 | Latency without contention | at most 28 cycles | 26 (eight tuples in one bank, and all 32) | sign-off bench, tap-rebuild, edca98f |
-| BIST through the TAP | at most 25,000 cycles | 20,856 (bench); 20,496 on the routed netlists, no memory failing | sign-off bench and `scripts/bist_gates.sh`, tap-rebuild, edca98f |
+| BIST through the TAP | at most 25,000 cycles | 20,856 (bench); 20,496 on the routed netlists, no memory failing | sign-off bench and `scripts/bist_gates.sh`, top-finish, 0807411 |
 | BIST detects faulty memory cells | every injected fault reported for its memory alone | 15 of 15 faults (stuck at 0 and 1, transition, decoder, coupling in a trie, a rule and a port memory) on RTL (53118ae) and on the routed netlists of 7cf8de9 | `make bench-faults`, 53118ae; `scripts/bist_gates.sh --faults`, 1f56e34 |
 | Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass at both levels; top survivors 94 and 101, bank survivors 16 and 90 | function checks of 53118ae; mutant-survivors |
-| Four-state reset (Icarus) | no unknown control output | none | `scripts/reset_xcheck.sh`, tap-rebuild, 53118ae |
-| Bank timing | 0 ps | setup +36.6 / +272.2 ps, hold +31.5 / +6.4 ps, slow / fast (est.); `scan_en` in shift +2,799.5 ps setup (slow), +16.4 ps hold (typical); flat timing met in every mode | sign-off and `scripts/flat_timing.sh`, tap-rebuild, 53118ae |
+| Four-state reset (Icarus) | no unknown control output | none | `scripts/reset_xcheck.sh`, top-finish, 0807411 |
+| Bank timing | 0 ps | setup +33.0 / +264.8 ps, hold +32.7 / +10.5 ps, slow / fast (est.); `scan_en` in shift +2,747.8 ps setup (slow), +42.4 ps hold (fast, flat); flat timing equal to sign-off in every mode | sign-off and `scripts/flat_timing.sh`, top-finish, cc67693 |
 | Top setup at placement | no worse than -42 ps | +4.3 ps (est.) | flow's placement repair, top-tracker-merge, b9eae44 (not read again on the rebuild) |
-| Top setup and hold at global routing | 0 ps | -60.4 ps on the flow's merged constraints after three rounds of repair and reroute, all of it the hop from `u_bank1`'s scan output that the sign-off modes drop (next worst +20.2 ps); hold +10.0 ps; 18 slew misses; no overflow | tap-rebuild, edca98f |
-| Top setup and hold, routed | 0 ps | before the ECO (its own timing): setup -4.6 ps, hold -33.5 ps; after it, in sign-off: setup +3.2 ps (slow), hold -7.9 ps (fast, two endpoints, `u_dispatch.g_bank[1].issued_key[30]` into `u_pipe.bank_probe_key[150]`) and -0.5 ps (typical, `s_axi_wdata[16]`) (est.); `scan_en` in shift +1,491.6 ps setup, +86.7 ps hold (flat) | sign-off and `scripts/flat_timing.sh`, tap-rebuild, edca98f |
-| Slew | at most 0.32 ns | 5 pins over at the slow corner (`wire15070/A`, 0.332 ns), against 19 on the flow's route | sign-off, tap-rebuild, edca98f |
-| Port register skew and clock pin slew | 5% of the period; 60 ps | both pass (sign-off `clocks`: 28.6 ps on `clk` against 41.7 ps, clock pins up to 36.9 ps); flat, 31.2 ps on `clk` | sign-off and `scripts/flat_timing.sh`, tap-rebuild, edca98f |
-| Outline | strip of about 5:1 | 4.90:1 | floorplan step and `make top-check`, tap-rebuild, edca98f |
-| Channels | at most 12 um | 35 gaps beside blocks, widest 12.000 um | `make top-check`, tap-rebuild, edca98f |
-| Bank utilization | 54% | 54.1% at the floorplan, 54.3% placed, 58.1% routed | `make bank-check-routed` and sign-off, tap-rebuild, 53118ae |
-| Pin sides and SLVT share | key west, result east in the northern third, rest north; at most 32% | met; top 16.3% placed; bank 11.1% placed, 8.1% routed | `make top-check` and `make bank-check-routed`, tap-rebuild, edca98f and 53118ae |
-| Scan chains | 16, within eight flops | 16 chains of 1,172 to 1,175 flops (363 to 364 at the top), 75 lockup latches at the top; shift through every chain of the routed netlists passes | `make top-check` and `scripts/scan_shift.sh`, tap-rebuild, edca98f |
-| Static drop, sign-off load | 0.6% bank, 1.8% top | bank 0.24% VDD, 0.30% VSS; top 1.12% VDD, 1.05% VSS, on 23 VDD and 22 VSS bumps of one 50 um array | sign-off `ir`, tap-rebuild, 53118ae and edca98f |
-| Static drop at 1.25 times the heavier load (BIST) | 0.75% bank, 2.25% top, 3% in all | bank 0.37% VDD, 0.38% VSS; top 1.01% VDD (lookups) and 1.16% VSS (BIST); in all 1.34% VDD and 1.54% VSS (BIST) | `scripts/bist_power.sh` and `scripts/ir_load.sh`, tap-rebuild, edca98f |
-| DRC, LVS, routing | clean | top: no violation after the ECO's detailed route (607,219 um); LVS, routing and drc pass at both levels | tap-rebuild, edca98f |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS (28 checks); top SIGNOFF OPEN (27 checks pass; open: slack, hold -7.9 ps on two endpoints; electrical, five pins over the slew limit) | tap-rebuild, 53118ae and edca98f |
+| Top setup and hold at global routing | 0 ps | -21.4 ps on the flow's merged constraints after three rounds of repair and reroute; hold +4.0 ps; 21 slew misses; no overflow | top-finish, 0807411 |
+| Top setup and hold, routed | 0 ps | after the ECO's route (its own timing): setup +3.5 ps, hold -16.6 ps on four channel stages; after the finishing swaps, in sign-off: setup +3.4 ps (slow, `result_ready`), hold +0.005 ps (fast, `u_pipe.bank_probe_lookup[7]`) (est.); flat: setup +4.4 ps, hold +0.75 ps; `scan_en` in shift +1,496.1 ps setup, +86.8 ps hold (flat) | sign-off and `scripts/flat_timing.sh`, top-finish, 0807411 |
+| Slew | at most 0.32 ns | none over; worst `wire15060/A` 0.305 ns at the slow corner | sign-off, top-finish, 0807411 |
+| Port register skew and clock pin slew | 5% of the period; 60 ps | both pass (sign-off `clocks`: 26.2 ps on `clk` against 41.7 ps, clock pins up to 39.4 ps); flat, 26.8 ps on `clk` | sign-off and `scripts/flat_timing.sh`, top-finish, 0807411 |
+| Outline | strip of about 5:1 | 4.90:1 | floorplan step and `make top-check`, top-finish, 0807411 |
+| Channels | at most 12 um | 35 gaps beside blocks, widest 12.000 um | `make top-check`, top-finish, 0807411 |
+| Bank utilization | 54% | 54.1% at the floorplan, 54.3% placed, 57.3% routed (cells and memories; 57.7% with the taps) | `make bank-check-routed` and sign-off, top-finish, cc67693 |
+| Pin sides and SLVT share | key west, result east in the northern third, rest north; at most 32% | met; top 16.3% placed; bank 11.1% placed, 9.0% routed | `make top-check` and `make bank-check-routed`, top-finish, 0807411 and cc67693 |
+| Scan chains | 16, within eight flops | 16 chains of 1,172 to 1,175 flops (363 to 364 at the top), 75 lockup latches at the top; shift through every chain of the routed netlists passes | `make top-check` and `scripts/scan_shift.sh`, top-finish, 0807411 |
+| Static drop, sign-off load | 0.6% bank, 1.8% top | bank 0.26% VDD, 0.30% VSS; top 1.11% VDD, 1.05% VSS, on 23 VDD and 22 VSS bumps of one 50 um array | sign-off `ir`, top-finish, cc67693 and 0807411 |
+| Static drop at 1.25 times the heavier load (BIST) | 0.75% bank, 2.25% top, 3% in all | bank 0.35% VDD, 0.38% VSS; top 1.01% VDD (lookups) and 1.16% VSS (BIST); in all 1.34% VDD (lookups) and 1.54% VSS (BIST) | `scripts/bist_power.sh` and `scripts/ir_load.sh`, top-finish, 0807411 |
+| DRC, LVS, routing | clean | top: no violation after the ECO's detailed route (606,943 um); LVS, routing and drc pass at both levels | top-finish, 0807411 and cc67693 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks) | top-finish, cc67693 and 0807411 |
 | Release bars | nothing open | bank SIGNOFF FAIL at b27c61a (gate-level fault run), SIGNOFF PASS at cc68010 on the same database; top SIGNOFF FAIL (slack, electrical, levels) | release-1.0, b27c61a and cc68010 |
 
 The specification's clock-path slew limit is not set in the constraints
@@ -95,7 +93,8 @@ read_slang, Verilator, Icarus Verilog, KLayout, GNU make and ImageMagick's
 | `make bench-depth` | The sustained workload at `PROBE_QUEUE_DEPTH` 8 and 14 |
 | `make bench-faults` | Fifteen BIST runs, each with one memory fault chosen by plusarg (`tests/cases/memory_faults.txt`) |
 | `make bank-place`, `make top-place` | A level through placement |
-| `make top-eco` | The top's routed ECO, from which the final database is made: each sign-off mode repaired in rounds on its own extraction, the nets that detour round a bank split, then the changed nets routed along the flow's guides (`flow/coucal_pcl/eco.tcl`) |
+| `make top-eco` | The top's routed ECO: each sign-off mode repaired in rounds on its own extraction, the nets near the slew limit given larger drivers or split at their detour, then every net routed along the flow's guides (`flow/coucal_pcl/eco.tcl`) |
+| `make top-finish` | The finishing swaps on the ECO's route, from which the final database is made: each mode in turn swaps cells for twins of the same footprint against hold, setup and slew, with no wire changed (`flow/coucal_pcl/finish.tcl`) |
 | `make bank-final`, `make top-final` | A level to a routed database and GDS |
 | `make views` | The hand-off views of both levels into `build/views/LEVEL`: GDS, LEF, Liberty at three corners, netlists with and without physical cells, SPEF, the four mode SDCs, then reads each back |
 | `make test-data` | The scan chain order, TAP codes and sequences and BIST run time from the routed netlists into `doc/test/` |
@@ -117,5 +116,6 @@ committed inputs changes (content stamps under `build/stamps`). Results repeat
 exactly only at the thread count that each stage ran at, so the counts are
 pinned: the bank at 8 (`probe_bank_CORES`), the top at 8 up to global routing
 (`coucal_pcl_CORES`) and at 14 in detailed routing and the ECO
-(`coucal_pcl_ROUTE_CORES`, `TOP_ECO_CORES`). Detailed routing of the top needs
+(`coucal_pcl_ROUTE_CORES`, `TOP_ECO_CORES`), and the finishing swaps at 4
+(`TOP_FINISH_CORES`). Detailed routing of the top needs
 about 27 GB at that count, so run it alone.

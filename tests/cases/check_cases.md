@@ -53,7 +53,7 @@ run. The edits are the `check_*` files beside this guide.
 | `bist_gates_garbled` | BIST on gates | top netlist with a stray first line | `BIST FAIL` after the failed compile |
 | `ir_load` | IR drop, top | bank IR table with ten times the bank's load | `IR FAIL` on a supply net |
 | `ir_load_bad_line` | IR drop, bank | a power file whose only line has no number | `IR FAIL` on line 2 |
-| `bank_check` | bank floorplan | placed bank with `u_match.u_ports_way0.u_macro` lifted 1.08 um | the macro that is not flush, and the count of failures |
+| `bank_check` | bank floorplan | placed bank with `u_match.u_ports_way0.u_macro` lifted 1.08 um and a gate added on its `scan_in[3]` net | the macro that is not flush, the scan input that reaches two loads, and the count of failures |
 | `bank_check_slvt` | bank floorplan, routed | routed bank with every cell that has an SLVT twin swapped to it | the routed SLVT share over 32%, and the count of failures |
 | `bank_check_missing` | bank floorplan | a placed database that does not exist | `ORD-0007` |
 | `top_check` | top floorplan | placed top with `u_bank1` moved 1.5 um east and a gate added on its `scan_out[15]` net | a failure naming `u_bank1`, the scan output that reaches two loads, and the count of failures |
@@ -123,3 +123,12 @@ Put the edit in `tests/cases/check_<case>` with the suffix of its tool
 (`.sed`, `.awk`, `.tcl`). Then add `make_<case>` and `run_<case>` to
 `scripts/check_cases.sh` with the lines that the check must print, and add the
 name to the list at the top of that script.
+
+On the bank laid out again from the files of cc67693 (runs/top-finish), with
+flat timing counting port budgets from the level's own registers and the bank
+check tracing each scan input, `flat_timing` failed as expected in 31 s
+(`func/SS` setup -167.037 ps and `shift/SS: scan_en setup slack -1242.157 ps`),
+and `flat_timing_missing` and `bank_check` failed as expected, the latter
+with `check: FAIL chain 3: scan_in reaches 2 loads, not one SI` beside the
+failure for the lifted memory. The top check's case also failed as expected
+after the scan trace took over its single-load test.
