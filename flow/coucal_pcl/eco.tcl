@@ -81,6 +81,29 @@ proc eco_net_pins { net } {
   return [lsort $pins]
 }
 
+# Nets whose pins differ from the routed top's
+# A repair step that removes a buffer joins its loads to the buffer's input
+# net, and none of that net's cells counts as changed.
+proc eco_rewired_nets { block } {
+  set original [dict create]
+  set stream [open $::env(RESULTS_DIR)/5_4_eco_nets.txt]
+  while { [gets $stream line] >= 0 } {
+    dict set original [lindex $line 0] [lrange $line 1 end]
+  }
+  close $stream
+  set rewired [dict create]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set name [$net getName]
+    if { ![dict exists $original $name] || [dict get $original $name] != [eco_net_pins $net] } {
+      dict set rewired $name $net
+    }
+  }
+  return $rewired
+}
+
 # Time the routed extraction, with estimates on the nets that the ECO rewired
 # The repair works on a copy without signal wires. On a routed database,
 # repair_timing estimates every net it changes with the incremental global
@@ -96,22 +119,12 @@ proc eco_parasitics { block } {
   foreach corner $::env(CORNERS) {
     read_spef -increment -corner $corner $::env(RESULTS_DIR)/5_4_eco_routed.spef
   }
-  set original [dict create]
-  set stream [open $::env(RESULTS_DIR)/5_4_eco_nets.txt]
-  while { [gets $stream line] >= 0 } {
-    dict set original [lindex $line 0] [lrange $line 1 end]
-  }
-  close $stream
   set touched [eco_touched_nets $block]
-  set rewired 0
-  dict for {name net} $touched {
-    if { [dict exists $original $name] && [dict get $original $name] == [eco_net_pins $net] } {
-      continue
-    }
+  set rewired [eco_rewired_nets $block]
+  dict for {name net} $rewired {
     est::estimate_parasitic_net [sta::find_net $name]
-    incr rewired
   }
-  eco_note "$::env(ECO_MODE): $rewired rewired nets of [dict size $touched] on $::eco_changed changed cells estimated from placement."
+  eco_note "$::env(ECO_MODE): [dict size $rewired] rewired nets estimated from placement, [dict size $touched] nets on $::eco_changed changed cells."
 }
 
 # Read a sign-off mode's constraints, with the trees built
@@ -410,38 +423,101 @@ eco_legalize $block $before
 # A new global route of the whole top put fewer nets on M7 than the flow's
 # and left 418 slew misses (runs/top-eco), so every unchanged net keeps the
 # flow's guides. The incremental router routes a net again only where its
-# pins have moved, so the changed cells are moved off while the guides are
-# read and put back afterwards. Detailed routing then routes every net along
-# the guides, since guided nets laid over kept wires gave 767,000 violations.
+# pins have moved, so the changed cells, and one standard cell on each net
+# that the repair rewired, are moved off while the guides are read and put
+# back afterwards. Detailed routing then routes every net along the guides,
+# since guided nets laid over kept wires gave 767,000 violations.
 source $::env(TOP_FLOW_DIR)/global_route.tcl
 set original [eco_original_cells]
+set rewired [eco_rewired_nets $block]
+set movers [dict create]
+foreach inst [$block getInsts] {
+  if { [eco_is_changed $original $inst] } {
+    dict set movers [$inst getName] $inst
+  }
+}
+dict for {name net} $rewired {
+  set mover ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![[$inst getMaster] isBlock] } {
+      set mover $inst
+      break
+    }
+  }
+  if { $mover == "" } {
+    utl::error FLW 985 "ECO: rewired net $name has no standard cell to move."
+  }
+  dict set movers [$mover getName] $mover
+}
 set moved {}
 set middle [expr { ([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2 }]
 set offset [expr { 40 * [$block getDbUnitsPerMicron] }]
-foreach inst [$block getInsts] {
-  if { ![eco_is_changed $original $inst] } {
-    continue
-  }
+dict for {name inst} $movers {
   lassign [$inst getLocation] x y
   lappend moved [list $inst $x $y]
   $inst setLocation [expr { $x < $middle ? $x + $offset : $x - $offset }] $y
 }
-read_guides $results/route.guide
+
+# Keep the guides of the nets that are still there
+# A repair step that removes a buffer deletes one of its nets, and read_guides
+# stops on the guide of a net that the block no longer holds (GRT-0234).
+set input [open $results/route.guide]
+set output [open $results/5_4_eco_kept.guide w]
+set keep 1
+set dropped 0
+while { [gets $input line] >= 0 } {
+  set tokens [regexp -all -inline {\S+} $line]
+  if { [llength $tokens] == 1 && $line != "(" && $line != ")" } {
+    set keep [expr { [$block findNet [lindex $tokens 0]] != "NULL" }]
+    if { !$keep } {
+      incr dropped
+    }
+  }
+  if { $keep } {
+    puts $output $line
+  }
+}
+close $input
+close $output
+eco_note "Route: guides of $dropped removed nets dropped, [dict size $rewired] nets rewired by the repair."
+read_guides $results/5_4_eco_kept.guide
 global_route -start_incremental
 foreach entry $moved {
   lassign $entry inst x y
   $inst setLocation $x $y
 }
 global_route -end_incremental -verbose
-set unguided 0
-dict for {name net} [eco_touched_nets $block] {
-  if { [llength [$net getGuides]] == 0 } {
-    incr unguided
+
+# Stop on a pin of a changed or rewired net outside the net's guides
+set unguided {}
+dict for {name net} [dict merge [eco_touched_nets $block] $rewired] {
+  set terms [concat [$net getITerms] [$net getBTerms]]
+  if { [llength $terms] < 2 } {
+    continue
+  }
+  set boxes {}
+  foreach guide [$net getGuides] {
+    lappend boxes [$guide getBox]
+  }
+  foreach term $terms {
+    set pin [$term getBBox]
+    set inside 0
+    foreach box $boxes {
+      if { [$pin xMax] >= [$box xMin] && [$pin xMin] <= [$box xMax] && [$pin yMax] >= [$box yMin] && [$pin yMin] <= [$box yMax] } {
+        set inside 1
+        break
+      }
+    }
+    if { !$inside } {
+      lappend unguided $name
+      break
+    }
   }
 }
-eco_note "Route: nets of [llength $moved] changed cells routed again in the global router, $unguided changed nets left without a guide."
-if { $unguided > 0 } {
-  utl::error FLW 984 "ECO: $unguided changed nets have no guide."
+eco_note "Route: nets of [llength $moved] moved cells routed again in the global router, [llength $unguided] nets with a pin outside their guides."
+if { [llength $unguided] > 0 } {
+  utl::error FLW 984 "ECO: [llength $unguided] changed nets have a pin outside their guides: [lrange $unguided 0 4]"
 }
 
 # Route every net along its new guide
