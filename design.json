@@ -72,7 +72,7 @@
       "+test=workload",
       "+test=latency",
       "+test=bist",
-      "+test=reset_core",
+      "+test=reset_core,axi_cut",
       "+test=reset_axi",
       "+test=reset_tap",
       "+test=bist_reset,tap_update_edge",

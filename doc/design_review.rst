@@ -110,7 +110,13 @@ Where that run has not been made yet, the status table in the README says so.
      - An access cut by a core reset is answered SLVERR. After an AXI reset
        the ready signals stay low until the core side is idle, and its reply
        is dropped.
-     - ``reset_core``, ``reset_axi``, ``reset_min``
+     - ``reset_core``, ``reset_axi``, ``reset_min``, and ``axi_cut`` for
+       accesses that the master holds across the reset: a write with only
+       its address or only its data taken, a write behind a read response
+       held by ``rready``, and a read behind a write response held by
+       ``bready``. Each must get SLVERR, and a cut write must leave its
+       register at 0. ``make bench-mutants`` checks that ``axi_cut`` fails
+       when either SLVERR answer is removed
    * - DR-12
      - Two matching rules in two banks with equal priorities gave allow or
        deny depending on which response came first, and the plan did not say

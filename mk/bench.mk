@@ -5,7 +5,7 @@ BENCH_RTL    := rtl/coucal_pkg.sv $(filter-out rtl/coucal_pkg.sv,$(sort $(wildca
 BENCH_FILES  := model/coucal_model.sv tb/coucal_tb.sv
 BENCH_CELLS  := tb/icg_cell.v
 BENCH_TESTS  := workload latency bist reset_core reset_axi reset_tap reset_min tables commit_load random bist_reset \
-	tap_update_edge
+	tap_update_edge axi_cut
 BENCH_PERIOD := 0.8333
 BENCH_JOBS   ?= 4
 BENCH_MACROS := $(sort $(wildcard tb/memories/*.v))
@@ -23,11 +23,11 @@ BENCH_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -
 
 .PHONY: bench bench-build bench-depth
 
-# Build into a folder: $(call bench_build,FOLDER,EXTRA_OPTIONS)
+# Build into a folder: $(call bench_build,FOLDER,EXTRA_OPTIONS[,RTL_FILES]), RTL_FILES by default BENCH_RTL
 define bench_build
 	@echo "bench: building $(1)"
 	@mkdir -p $(1)
-	@$(BENCH_VERILATOR) $(2) -Mdir $(1)/obj $(BENCH_MACROS) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_FILES) \
+	@$(BENCH_VERILATOR) $(2) -Mdir $(1)/obj $(BENCH_MACROS) $(BENCH_CELLS) $(or $(3),$(BENCH_RTL)) $(BENCH_FILES) \
 		> $(1)/build.log 2>&1 || (tail -40 $(1)/build.log; echo "bench: build failed, see $(1)/build.log"; exit 1)
 endef
 

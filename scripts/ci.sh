@@ -19,10 +19,11 @@ bank_function_checks() {
     --out build/signoff/ci.probe_bank.function
 }
 
-# Check throughput at both ends of the queue depth range, memory faults, and the four-state reset
+# Check throughput at both ends of the queue depth range, memory faults, RTL mutants and the four-state reset
 bench_checks() {
   step bench-depth make --no-print-directory bench-depth
   step bench-faults make --no-print-directory bench-faults
+  step bench-mutants make --no-print-directory bench-mutants
   step reset-xcheck scripts/reset_xcheck.sh build/ci/xcheck
 }
 

@@ -20,6 +20,12 @@ module coucal_tb;
   // A reply made by the core before it enters reset reaches the AXI pins up to two cycles later, as the
   // ready signals do, and one more AXI period passes before the bench samples it.
   localparam int CUT_RESPONSE_LAG = 4;
+
+  // Bound on the answer to an access cut by a core reset, in AXI cycles
+  // The interface gives no figure. A reset of minimum length, the 19 clk cycles to leave it and the reopening
+  // of the AXI side take about 14 AXI cycles, so a block that answers only after the reset still passes.
+  localparam int CUT_ANSWER_LIMIT = 32;
+
   localparam int TCK_CYCLES = 24;
   localparam int BIST_LIMIT = 25000;
   localparam int BIST_SHORTEST = 20480;
@@ -538,6 +544,50 @@ module coucal_tb;
       if (s_axi_rvalid === 1'b1 && s_axi_rready) r_handshakes++;
     end
   end
+
+  // AXI channels by name (aw, w, b, ar, r) for the low-level handshakes of test axi_cut
+  logic cut_holding = 1'b0;
+
+  function automatic void cut_request(string channel, logic value);
+    case (channel)
+      "aw": awvalid_request = value;
+      "w": wvalid_request = value;
+      "b": bready_request = value;
+      "ar": arvalid_request = value;
+      default: rready_request = value;
+    endcase
+  endfunction
+
+  function automatic logic cut_fires(string channel);
+    case (channel)
+      "aw": return s_axi_awvalid && s_axi_awready === 1'b1;
+      "w": return s_axi_wvalid && s_axi_wready === 1'b1;
+      "b": return s_axi_bvalid === 1'b1 && s_axi_bready;
+      "ar": return s_axi_arvalid && s_axi_arready === 1'b1;
+      default: return s_axi_rvalid === 1'b1 && s_axi_rready;
+    endcase
+  endfunction
+
+  function automatic string response_name(logic [1:0] response);
+    case (response)
+      RESP_OKAY: return "OKAY";
+      RESP_SLVERR: return "SLVERR";
+      RESP_DECERR: return "DECERR";
+      default: return $sformatf("%b", response);
+    endcase
+  endfunction
+
+  // Choose between two strings
+  // A ?: of two string literals is padded to the longer one in Verilator, so the choice is made in a function.
+  function automatic string text_if(logic condition, string chosen, string other);
+    return condition ? chosen : other;
+  endfunction
+
+  // Response channel as {valid, response, read data}
+  function automatic logic [34:0] cut_payload(string channel);
+    if (channel == "b") return {s_axi_bvalid, s_axi_bresp, 32'd0};
+    return {s_axi_rvalid, s_axi_rresp, s_axi_rdata};
+  endfunction
 
   //--------------------------------------------------------------------------
   // Table access
@@ -2203,6 +2253,300 @@ module coucal_tb;
       end
     endtask
 
+    // Accesses cut by a core reset, driven channel by channel
+    // Raise a channel's valid or ready and hold it until the handshake, at most CUT_ANSWER_LIMIT AXI cycles.
+    // Give the handshake edge, or -1, with the response and read data on the pins at that edge.
+    static task automatic cut_transfer(string channel, output int transfer_edge, output logic [1:0] response,
+                                       output logic [31:0] data);
+      int waited;
+      axi_drive_point();
+      cut_request(channel, 1'b1);
+      transfer_edge = -1;
+      waited = 0;
+      while (transfer_edge < 0 && waited < CUT_ANSWER_LIMIT) begin
+        @(posedge axi_sample_clk);
+        waited++;
+        if (cut_fires(channel)) transfer_edge = cycle + 1;
+      end
+      response = channel == "b" ? s_axi_bresp : s_axi_rresp;
+      data = s_axi_rdata;
+      axi_drive_point();
+      cut_request(channel, 1'b0);
+    endtask
+
+    // Wait for a response that the master does not take yet
+    static task automatic cut_await(string channel, output int seen_edge, output logic [34:0] payload);
+      int waited;
+      seen_edge = -1;
+      waited = 0;
+      payload = cut_payload(channel);
+      while (seen_edge < 0 && waited < CUT_ANSWER_LIMIT) begin
+        @(posedge axi_sample_clk);
+        waited++;
+        payload = cut_payload(channel);
+        if (payload[34] === 1'b1) seen_edge = cycle + 1;
+      end
+    endtask
+
+    // Watch a held response until cut_holding clears
+    // AXI4-Lite keeps a response valid and unchanged until it is taken, so any change fails.
+    static task automatic cut_hold(string channel, logic [34:0] payload, string what);
+      logic [34:0] now;
+      while (cut_holding) begin
+        @(posedge axi_sample_clk);
+        now = cut_payload(channel);
+        if (cut_holding && now !== payload) begin
+          fail($sformatf("%s: held %s response changed from %h to %h (rst_n sampled low from %0d)", what, channel,
+                         payload, now, core_reset_edge));
+          return;
+        end
+      end
+    endtask
+
+    // Wait until the AXI side must have reopened after the latest core reset
+    static task automatic cut_wait_reopen();
+      while (cycle < core_release_edge + CORE_RESET_EXIT + CORE_AXI_REOPEN + 2) @(negedge clk);
+    endtask
+
+    // Read back a register that the cut write must not have changed
+    static task automatic cut_unchanged(logic [15:0] address, string what);
+      logic [31:0] data;
+      raw_read(address, data);
+      if (data !== 32'd0) fail($sformatf("%s: register reads %h afterwards, expected its core reset value 0", what, data));
+    endtask
+
+    // Write with one channel taken before a core reset and the other offered once the AXI side has reopened
+    static task automatic cut_split_write(logic data_first, logic [15:0] address, logic [31:0] value);
+      string what;
+      string first;
+      string second;
+      string part;
+      int first_edge;
+      int second_edge;
+      int response_edge;
+      logic [1:0] response;
+      logic [1:0] unused_response;
+      logic [31:0] unused_data;
+      first = "aw";
+      second = "w";
+      part = "address";
+      if (data_first) begin
+        first = "w";
+        second = "aw";
+        part = "data";
+      end
+      what = $sformatf("write %h with only its %s taken before the core reset", address, part);
+      $display("coucal_tb: %s, from cycle %0d", what, cycle);
+      axi_acquire();
+      awaddr_request = address;
+      wdata_request = value;
+      wstrb_request = 4'hF;
+      cut_transfer(first, first_edge, unused_response, unused_data);
+      if (first_edge < 0) begin
+        fail($sformatf("%s: %s channel not taken within %0d AXI cycles", what, first, CUT_ANSWER_LIMIT));
+        axi_busy = 1'b0;
+        return;
+      end
+
+      // Reset with the other channel held back
+      wait_cycles(4);
+      core_reset(4);
+      cut_wait_reopen();
+      cut_transfer(second, second_edge, unused_response, unused_data);
+      if (second_edge < 0) begin
+        fail($sformatf("%s: %s channel not taken within %0d AXI cycles once the AXI side had reopened (rst_n sampled high at %0d)",
+                       what, second, CUT_ANSWER_LIMIT, core_release_edge));
+        axi_busy = 1'b0;
+        return;
+      end
+
+      // Take the answer
+      cut_transfer("b", response_edge, response, unused_data);
+      axi_busy = 1'b0;
+      if (response_edge < 0) begin
+        fail($sformatf("%s: no write response within %0d AXI cycles of the %s channel at %0d", what, CUT_ANSWER_LIMIT,
+                       second, second_edge));
+        return;
+      end
+      if (response !== RESP_SLVERR) fail($sformatf("%s: response %s, expected SLVERR", what, response_name(response)));
+      $display("coucal_tb: %s channel at %0d, rst_n sampled low from %0d and high from %0d, %s channel at %0d, answered %s at %0d",
+               first, first_edge, core_reset_edge, core_release_edge, second, second_edge, response_name(response),
+               response_edge);
+      cut_unchanged(address, what);
+    endtask
+
+    // Write taken on both channels behind a read response that the master holds across a core reset
+    static task automatic cut_behind_read(logic late, logic [15:0] address, logic [31:0] value);
+      string what;
+      int read_edge;
+      int seen_edge;
+      int address_edge;
+      int data_edge;
+      int taken_edge;
+      int response_edge;
+      logic [34:0] held;
+      logic [1:0] response;
+      logic [1:0] data_response;
+      logic [31:0] data;
+      logic [31:0] unused_data;
+      what = $sformatf("write %h behind a held read of ID, read taken %s", address,
+                       text_if(late, "after the AXI side reopened", "while the core is in reset"));
+      $display("coucal_tb: %s, from cycle %0d", what, cycle);
+      axi_acquire();
+      araddr_request = ADDR_ID;
+      cut_transfer("ar", read_edge, response, data);
+      if (read_edge >= 0) cut_await("r", seen_edge, held);
+      if (read_edge < 0 || seen_edge < 0) begin
+        fail($sformatf("%s: read of ID not %s within %0d AXI cycles", what, text_if(read_edge < 0, "taken", "answered"),
+                       CUT_ANSWER_LIMIT));
+        axi_busy = 1'b0;
+        return;
+      end
+      if (held[33:0] !== {RESP_OKAY, ID_VALUE})
+        fail($sformatf("%s: read of ID answered %s with %h, expected OKAY with %h", what, response_name(held[33:32]), held[31:0],
+                       ID_VALUE));
+
+      // Write on both channels while the read response waits
+      awaddr_request = address;
+      wdata_request = value;
+      wstrb_request = 4'hF;
+      fork
+        cut_transfer("aw", address_edge, response, unused_data);
+        cut_transfer("w", data_edge, data_response, data);
+      join
+      if (address_edge < 0 || data_edge < 0)
+        fail($sformatf("%s: write not taken on both channels within %0d AXI cycles while the read response waited (address at %0d, data at %0d)",
+                       what, CUT_ANSWER_LIMIT, address_edge, data_edge));
+
+      // Reset, then take the read response
+      cut_holding = 1'b1;
+      fork
+        cut_hold("r", held, what);
+        begin
+          wait_cycles(4);
+          core_reset(4);
+          if (late) cut_wait_reopen();
+          cut_holding = 1'b0;
+        end
+      join
+      cut_transfer("r", taken_edge, response, data);
+      if (taken_edge < 0 || {response, data} !== held[33:0])
+        fail($sformatf("%s: held read response %s at %0d", what, text_if(taken_edge < 0, "gone", "changed"), cycle));
+      if (address_edge < 0 || data_edge < 0) begin
+        axi_busy = 1'b0;
+        return;
+      end
+
+      // The write is answered next
+      cut_transfer("b", response_edge, response, unused_data);
+      axi_busy = 1'b0;
+      if (response_edge < 0) begin
+        fail($sformatf("%s: no write response within %0d AXI cycles of taking the read response at %0d", what,
+                       CUT_ANSWER_LIMIT, taken_edge));
+        return;
+      end
+      if (response !== RESP_SLVERR) fail($sformatf("%s: write response %s, expected SLVERR", what, response_name(response)));
+      $display("coucal_tb: write taken at %0d, rst_n sampled low from %0d and high from %0d, read response taken at %0d, write answered %s at %0d",
+               address_edge > data_edge ? address_edge : data_edge, core_reset_edge, core_release_edge, taken_edge,
+               response_name(response), response_edge);
+      cut_unchanged(address, what);
+    endtask
+
+    // Read taken behind a write response that the master holds across a core reset
+    static task automatic cut_behind_write(logic late, logic [15:0] address, logic [31:0] value);
+      string what;
+      int address_edge;
+      int data_edge;
+      int seen_edge;
+      int read_edge;
+      int taken_edge;
+      int response_edge;
+      logic [34:0] held;
+      logic [1:0] response;
+      logic [1:0] data_response;
+      logic [31:0] data;
+      logic [31:0] unused_data;
+      what = $sformatf("read of ID behind a held write to %h, write response taken %s", address,
+                       text_if(late, "after the AXI side reopened", "while the core is in reset"));
+      $display("coucal_tb: %s, from cycle %0d", what, cycle);
+      axi_acquire();
+      awaddr_request = address;
+      wdata_request = value;
+      wstrb_request = 4'hF;
+      fork
+        cut_transfer("aw", address_edge, response, unused_data);
+        cut_transfer("w", data_edge, data_response, data);
+      join
+      seen_edge = -1;
+      if (address_edge >= 0 && data_edge >= 0) cut_await("b", seen_edge, held);
+      if (seen_edge < 0) begin
+        fail($sformatf("%s: write not %s within %0d AXI cycles (address at %0d, data at %0d)", what,
+                       text_if(address_edge < 0 || data_edge < 0, "taken", "answered"), CUT_ANSWER_LIMIT, address_edge,
+                       data_edge));
+        axi_busy = 1'b0;
+        return;
+      end
+      if (held[33:32] !== RESP_OKAY) fail($sformatf("%s: write answered %s, expected OKAY", what, response_name(held[33:32])));
+
+      // Read while the write response waits
+      araddr_request = ADDR_ID;
+      cut_transfer("ar", read_edge, response, data);
+      if (read_edge < 0)
+        fail($sformatf("%s: read not taken within %0d AXI cycles while the write response waited", what,
+                       CUT_ANSWER_LIMIT));
+
+      // Reset, then take the write response
+      cut_holding = 1'b1;
+      fork
+        cut_hold("b", held, what);
+        begin
+          wait_cycles(4);
+          core_reset(4);
+          if (late) cut_wait_reopen();
+          cut_holding = 1'b0;
+        end
+      join
+      cut_transfer("b", taken_edge, response, data);
+      if (taken_edge < 0 || response !== held[33:32])
+        fail($sformatf("%s: held write response %s at %0d", what, text_if(taken_edge < 0, "gone", "changed"), cycle));
+      if (read_edge < 0) begin
+        axi_busy = 1'b0;
+        return;
+      end
+
+      // The read is answered next
+      cut_transfer("r", response_edge, response, data);
+      axi_busy = 1'b0;
+      if (response_edge < 0) begin
+        fail($sformatf("%s: no read response within %0d AXI cycles of taking the write response at %0d", what,
+                       CUT_ANSWER_LIMIT, taken_edge));
+        return;
+      end
+      if (response !== RESP_SLVERR) fail($sformatf("%s: read response %s, expected SLVERR", what, response_name(response)));
+      $display("coucal_tb: read taken at %0d, rst_n sampled low from %0d and high from %0d, write response taken at %0d, read answered %s at %0d",
+               read_edge, core_reset_edge, core_release_edge, taken_edge, response_name(response), response_edge);
+      cut_unchanged(address, what);
+    endtask
+
+    static task automatic test_axi_cut();
+      // Write split across the reset, address first and data first
+      cut_split_write(1'b0, tuple_mask_address(9), 32'h0003_2A15);
+      if (errors > 0) return;
+      cut_split_write(1'b1, rule_address(2, RULE_KEY0), 32'h5A5A_C3C3);
+      if (errors > 0) return;
+
+      // Write behind a held read response
+      cut_behind_read(1'b0, tuple_mask_address(22), 32'h0001_1F07);
+      if (errors > 0) return;
+      cut_behind_read(1'b1, rule_address(1, RULE_ID), 32'h0000_4D2C);
+      if (errors > 0) return;
+
+      // Read behind a held write response
+      cut_behind_write(1'b0, rule_address(3, RULE_KEY1), 32'h9E37_79B9);
+      if (errors > 0) return;
+      cut_behind_write(1'b1, rule_address(0, RULE_SOURCE_PORTS), 32'h0400_0100);
+    endtask
+
     static task automatic test_tables();
       logic [31:0] data;
       logic [1:0] response;
@@ -2682,6 +3026,7 @@ module coucal_tb;
         "bist_fault": bench::test_bist_fault();
         "reset_core": bench::test_reset_core();
         "reset_axi": bench::test_reset_axi();
+        "axi_cut": bench::test_axi_cut();
         "reset_tap": bench::test_reset_tap();
         "bist_reset": bench::test_bist_reset();
         "tap_update_edge": bench::test_tap_update_edge();

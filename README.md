@@ -87,11 +87,12 @@ read_slang, Verilator, Icarus Verilog, KLayout, GNU make and ImageMagick's
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI checks (about 20 minutes on 15 cores), which `.ci/run` calls: design, bench, mutants and coverage at both levels, the bank flow through global placement with its checks, early sign-off of both levels, the floorplan check, the queue-depth workload at 8 and 14, the memory fault runs, the four-state reset check |
+| `make ci` | The CI checks (about 20 minutes on 15 cores), which `.ci/run` calls: design, bench, mutants and coverage at both levels, the bank flow through global placement with its checks, early sign-off of both levels, the floorplan check, the queue-depth workload at 8 and 14, the memory fault runs, the RTL mutants of the bench, the four-state reset check |
 | `make signoff` | Both levels from the sources to GDS, the whole sign-off of each, then the project's own checks (`scripts/signoff.sh`, hours, outside CI; `SIGNOFF_RECORD=1` renews `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` applies the release bars to both levels' runs) |
-| `make bench` | The twelve testbench tests on the RTL, each in a run of its own |
+| `make bench` | The thirteen testbench tests on the RTL, each in a run of its own |
 | `make bench-depth` | The sustained workload at `PROBE_QUEUE_DEPTH` 8 and 14 |
 | `make bench-faults` | Fifteen BIST runs, each with one memory fault chosen by plusarg (`tests/cases/memory_faults.txt`) |
+| `make bench-mutants` | The bench built once for each one-line RTL change in `tests/cases/bench_mutants.txt`, passing only if the named test fails on every one. The two changes there remove the SLVERR answer to an AXI write or read that a core reset cut |
 | `make bank-place`, `make top-place` | A level through placement |
 | `make top-eco` | The top's routed ECO: each sign-off mode repaired in rounds on its own extraction, the nets near the slew limit given larger drivers or split at their detour, then every net routed along the flow's guides (`flow/coucal_pcl/eco.tcl`) |
 | `make top-finish` | The finishing swaps on the ECO's route, from which the final database is made: each mode in turn swaps cells for twins of the same footprint against hold, setup and slew, with no wire changed (`flow/coucal_pcl/finish.tcl`) |

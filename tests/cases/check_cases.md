@@ -132,3 +132,40 @@ and `flat_timing_missing` and `bank_check` failed as expected, the latter
 with `check: FAIL chain 3: scan_in reaches 2 loads, not one SI` beside the
 failure for the lifted memory. The top check's case also failed as expected
 after the scan trace took over its single-load test.
+
+## Bench mutants
+
+`make bench-mutants` copies `rtl/` once for each line of
+`tests/cases/bench_mutants.txt`, changes the one line that the case names,
+builds the bench from the copy and runs the named test, which must fail. It
+is not one of the `make check-cases` cases, because every mutant costs a
+bench build of about 35 s. Its bad inputs were run by hand, each as a case
+file of its own outside the repository that was not kept. The file is given
+with `MUTANTS_CASES`:
+
+```
+make bench-mutants MUTANTS_CASES=/tmp/axi_cut_probe/harmless.txt
+```
+
+| Case | Check | Bad input | The check must print |
+| --- | --- | --- | --- |
+| `bench_mutants_harmless` | bench mutants | `writes first` changed to `writes ahead of reads` on line 185 of `rtl/axi_target.sv`, a comment, for `axi_cut` | `SURVIVED: axi_cut passes on the mutant` |
+| `bench_mutants_line` | bench mutants | the read mutant given on line 197, one line above its text | `is not on line 197` |
+| `bench_mutants_syntax` | bench mutants | line 190 changed to `s_axi_bvalid <= ;` | `bench: build failed` |
+| `bench_mutants_test` | bench mutants | the write mutant run by the test `axi_cutt` | `axi_cutt fails on the unchanged RTL` |
+| `bench_mutants_empty` | bench mutants | an empty case file, and one that does not exist | `is missing or empty` |
+| `bench_mutants_comment` | bench mutants | a case file of comments only | `no mutant in` |
+
+On the RTL of 76897a5 every case made the target exit with 2. With the
+committed case file the target passed in 63 s, and `axi_cut` caught both of
+its mutants (lines 190 and 198 of `rtl/axi_target.sv`). The other twelve bench
+tests passed on both mutants with seed 3.
+
+| Case | Exit | Time (s) | First line that the case expects |
+| --- | --- | --- | --- |
+| `bench_mutants_harmless` | 2 | 29 | `SURVIVED: axi_cut passes on the mutant, see build/bench_mutants/1/axi_cut.log` |
+| `bench_mutants_syntax` | 2 | 0 | `bench: build failed, see build/bench_mutants/1/build.log` |
+| `bench_mutants_line` | 2 | 0 | `'s_axi_rvalid <= 1'b1;' is not on line 197 of rtl/axi_target.sv:` |
+| `bench_mutants_test` | 2 | 0 | `axi_cutt fails on the unchanged RTL (exit 1, see build/bench_mutants/1/unchanged.log)` |
+| `bench_mutants_empty` | 2 | 0 | `bench-mutants: case file /tmp/axi_cut_probe/empty.txt is missing or empty` |
+| `bench_mutants_comment` | 2 | 0 | `bench-mutants: no mutant in /tmp/axi_cut_probe/comment.txt` |
