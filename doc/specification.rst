@@ -671,11 +671,16 @@ that is still over is a bus bit routed round a bank on M2 and M3, and it gets
 a buffer in the guide cell, inside the core and off the blocks, that lies
 farthest from its pins. The step then routes the changed nets. Every other net keeps the guides of the flow's
 global route, since a new global route of the whole top moved nets off M7 and
-left 418 slew misses. The global router's incremental mode routes a net again
-only where a pin has moved, so the step moves the changed cells 40 um towards
-the centre line while the guides are read, and puts them back before the
-incremental route. The detailed router then routes every net along its
-guide, and each mode is timed on the new extraction.
+left 418 slew misses. The guides of nets that the repair removed with their
+buffers are dropped before the rest are read. The global router's incremental
+mode routes a net again only where a pin has moved, so the step moves the
+changed cells 40 um towards the centre line while the guides are read, and
+puts them back before the incremental route. A net whose pins the repair
+changed with no cell of its own changed, such as the input net of a removed
+buffer, which takes over the buffer's loads, has one of its cells moved the
+same way. The step stops if a pin of a changed net then lies outside the
+net's guides. The detailed router routes every net along its guide, and
+each mode is timed on the new extraction.
 
 The finishing stage repairs what that route leaves, on the ECO's own
 extraction of it, with no wire changed. Each mode in turn, in two passes,
