@@ -2315,6 +2315,48 @@ module coucal_tb;
       if (data !== 32'd0) fail($sformatf("%s: register reads %h afterwards, expected its core reset value 0", what, data));
     endtask
 
+    // Offer a write on both channels at once
+    static task automatic cut_write_both(logic [15:0] address, logic [31:0] value, output int address_edge,
+                                         output int data_edge);
+      logic [1:0] unused_response;
+      logic [31:0] unused_data;
+      awaddr_request = address;
+      wdata_request = value;
+      wstrb_request = 4'hF;
+      fork
+        cut_transfer("aw", address_edge, unused_response, unused_data);
+        cut_transfer("w", data_edge, unused_response, unused_data);
+      join
+    endtask
+
+    // Reset the core while the master holds a response, up to the reopening if late
+    static task automatic cut_reset_held(string channel, logic [34:0] held, logic late, string what);
+      cut_holding = 1'b1;
+      fork
+        cut_hold(channel, held, what);
+        begin
+          wait_cycles(4);
+          core_reset(4);
+          if (late) cut_wait_reopen();
+          cut_holding = 1'b0;
+        end
+      join
+    endtask
+
+    // Take the answer to a cut access, which must be SLVERR, and free the AXI side
+    static task automatic cut_answer(string channel, int after_edge, string what, output int response_edge,
+                                     output logic [1:0] response);
+      logic [31:0] unused_data;
+      cut_transfer(channel, response_edge, response, unused_data);
+      axi_busy = 1'b0;
+      if (response_edge < 0)
+        fail($sformatf("%s: no %s response within %0d AXI cycles after edge %0d", what, text_if(channel == "b", "write", "read"),
+                       CUT_ANSWER_LIMIT, after_edge));
+      else if (response !== RESP_SLVERR)
+        fail($sformatf("%s: %s response %s, expected SLVERR", what, text_if(channel == "b", "write", "read"),
+                       response_name(response)));
+    endtask
+
     // Write with one channel taken before a core reset and the other offered once the AXI side has reopened
     static task automatic cut_split_write(logic data_first, logic [15:0] address, logic [31:0] value);
       string what;
@@ -2361,14 +2403,8 @@ module coucal_tb;
       end
 
       // Take the answer
-      cut_transfer("b", response_edge, response, unused_data);
-      axi_busy = 1'b0;
-      if (response_edge < 0) begin
-        fail($sformatf("%s: no write response within %0d AXI cycles of the %s channel at %0d", what, CUT_ANSWER_LIMIT,
-                       second, second_edge));
-        return;
-      end
-      if (response !== RESP_SLVERR) fail($sformatf("%s: response %s, expected SLVERR", what, response_name(response)));
+      cut_answer("b", second_edge, what, response_edge, response);
+      if (response_edge < 0) return;
       $display("coucal_tb: %s channel at %0d, rst_n sampled low from %0d and high from %0d, %s channel at %0d, answered %s at %0d",
                first, first_edge, core_reset_edge, core_release_edge, second, second_edge, response_name(response),
                response_edge);
@@ -2386,9 +2422,7 @@ module coucal_tb;
       int response_edge;
       logic [34:0] held;
       logic [1:0] response;
-      logic [1:0] data_response;
       logic [31:0] data;
-      logic [31:0] unused_data;
       what = $sformatf("write %h behind a held read of ID, read taken %s", address,
                        text_if(late, "after the AXI side reopened", "while the core is in reset"));
       $display("coucal_tb: %s, from cycle %0d", what, cycle);
@@ -2407,28 +2441,13 @@ module coucal_tb;
                        ID_VALUE));
 
       // Write on both channels while the read response waits
-      awaddr_request = address;
-      wdata_request = value;
-      wstrb_request = 4'hF;
-      fork
-        cut_transfer("aw", address_edge, response, unused_data);
-        cut_transfer("w", data_edge, data_response, data);
-      join
+      cut_write_both(address, value, address_edge, data_edge);
       if (address_edge < 0 || data_edge < 0)
         fail($sformatf("%s: write not taken on both channels within %0d AXI cycles while the read response waited (address at %0d, data at %0d)",
                        what, CUT_ANSWER_LIMIT, address_edge, data_edge));
 
       // Reset, then take the read response
-      cut_holding = 1'b1;
-      fork
-        cut_hold("r", held, what);
-        begin
-          wait_cycles(4);
-          core_reset(4);
-          if (late) cut_wait_reopen();
-          cut_holding = 1'b0;
-        end
-      join
+      cut_reset_held("r", held, late, what);
       cut_transfer("r", taken_edge, response, data);
       if (taken_edge < 0 || {response, data} !== held[33:0])
         fail($sformatf("%s: held read response %s at %0d", what, text_if(taken_edge < 0, "gone", "changed"), cycle));
@@ -2438,14 +2457,8 @@ module coucal_tb;
       end
 
       // The write is answered next
-      cut_transfer("b", response_edge, response, unused_data);
-      axi_busy = 1'b0;
-      if (response_edge < 0) begin
-        fail($sformatf("%s: no write response within %0d AXI cycles of taking the read response at %0d", what,
-                       CUT_ANSWER_LIMIT, taken_edge));
-        return;
-      end
-      if (response !== RESP_SLVERR) fail($sformatf("%s: write response %s, expected SLVERR", what, response_name(response)));
+      cut_answer("b", taken_edge, what, response_edge, response);
+      if (response_edge < 0) return;
       $display("coucal_tb: write taken at %0d, rst_n sampled low from %0d and high from %0d, read response taken at %0d, write answered %s at %0d",
                address_edge > data_edge ? address_edge : data_edge, core_reset_edge, core_release_edge, taken_edge,
                response_name(response), response_edge);
@@ -2463,20 +2476,12 @@ module coucal_tb;
       int response_edge;
       logic [34:0] held;
       logic [1:0] response;
-      logic [1:0] data_response;
       logic [31:0] data;
-      logic [31:0] unused_data;
       what = $sformatf("read of ID behind a held write to %h, write response taken %s", address,
                        text_if(late, "after the AXI side reopened", "while the core is in reset"));
       $display("coucal_tb: %s, from cycle %0d", what, cycle);
       axi_acquire();
-      awaddr_request = address;
-      wdata_request = value;
-      wstrb_request = 4'hF;
-      fork
-        cut_transfer("aw", address_edge, response, unused_data);
-        cut_transfer("w", data_edge, data_response, data);
-      join
+      cut_write_both(address, value, address_edge, data_edge);
       seen_edge = -1;
       if (address_edge >= 0 && data_edge >= 0) cut_await("b", seen_edge, held);
       if (seen_edge < 0) begin
@@ -2496,16 +2501,7 @@ module coucal_tb;
                        CUT_ANSWER_LIMIT));
 
       // Reset, then take the write response
-      cut_holding = 1'b1;
-      fork
-        cut_hold("b", held, what);
-        begin
-          wait_cycles(4);
-          core_reset(4);
-          if (late) cut_wait_reopen();
-          cut_holding = 1'b0;
-        end
-      join
+      cut_reset_held("b", held, late, what);
       cut_transfer("b", taken_edge, response, data);
       if (taken_edge < 0 || response !== held[33:32])
         fail($sformatf("%s: held write response %s at %0d", what, text_if(taken_edge < 0, "gone", "changed"), cycle));
@@ -2515,14 +2511,8 @@ module coucal_tb;
       end
 
       // The read is answered next
-      cut_transfer("r", response_edge, response, data);
-      axi_busy = 1'b0;
-      if (response_edge < 0) begin
-        fail($sformatf("%s: no read response within %0d AXI cycles of taking the write response at %0d", what,
-                       CUT_ANSWER_LIMIT, taken_edge));
-        return;
-      end
-      if (response !== RESP_SLVERR) fail($sformatf("%s: read response %s, expected SLVERR", what, response_name(response)));
+      cut_answer("r", taken_edge, what, response_edge, response);
+      if (response_edge < 0) return;
       $display("coucal_tb: read taken at %0d, rst_n sampled low from %0d and high from %0d, write response taken at %0d, read answered %s at %0d",
                read_edge, core_reset_edge, core_release_edge, taken_edge, response_name(response), response_edge);
       cut_unchanged(address, what);
