@@ -678,8 +678,11 @@ changed cells 40 um towards the centre line while the guides are read, and
 puts them back before the incremental route. A net whose pins the repair
 changed with no cell of its own changed, such as the input net of a removed
 buffer, which takes over the buffer's loads, has one of its cells moved the
-same way. The step stops if a pin of a changed net then lies outside the
-net's guides. The detailed router routes every net along its guide, and
+same way. Before the incremental route the access points of every pin are
+found again, as in the flow's global route, because the global router places
+a pin at its preferred access point and a resized cell would keep those of
+its former master. The step stops if a pin of a changed net then lies outside
+the net's guides. The detailed router routes every net along its guide, and
 each mode is timed on the new extraction.
 
 The finishing stage repairs what that route leaves, on the ECO's own

@@ -428,6 +428,24 @@ eco_legalize $block $before
 # back afterwards. Detailed routing then routes every net along the guides,
 # since guided nets laid over kept wires gave 767,000 violations.
 source $::env(TOP_FLOW_DIR)/global_route.tcl
+
+# Find the access points of every pin again, as the flow's global route does
+# The global router places a cell's pin at its preferred access point, and a
+# cell resized by the repair keeps the points of its former master. The
+# output of a BUFx6f resized to a BUFx24 so got a guide one gcell west of
+# its pin, and the pin check below stopped the step.
+set access_args {}
+if { [env_var_exists_and_non_empty dbProcessNode] } {
+  lappend access_args -db_process_node $::env(dbProcessNode)
+}
+if { [env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER] } {
+  lappend access_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
+  lappend access_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+pin_access {*}$access_args
+
 set original [eco_original_cells]
 set rewired [eco_rewired_nets $block]
 set movers [dict create]
