@@ -369,3 +369,43 @@ files made the run.
      - 0 (routing); drc: none beyond the stock rules
      - 5,796 (cells outside the banks)
      - top-finish
+   * - Top from a clean checkout of 76897a5
+     - ``coucal_pcl``
+     - ECO route step, stopped on the guide of a removed net (GRT-0234)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not routed
+     - not read
+     - clean-signoff
+   * - Top from a clean checkout of 4bee32e
+     - ``coucal_pcl``
+     - ECO route step, stopped on a pin outside its guides (FLW-0984)
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not routed
+     - not read
+     - clean-signoff
+   * - Bank from a clean checkout of f4ad5ea
+     - ``probe_bank``
+     - GDS; sign-off run whole (SIGNOFF PASS), every recorded figure as in top-finish
+     - +33.0 (est.)
+     - 0
+     - +10.5 (est., fast)
+     - 0
+     - 0 (routing); drc: none beyond the stock rules
+     - 2,296.7
+     - clean-signoff
+   * - Top from a clean checkout of f4ad5ea
+     - ``coucal_pcl``
+     - GDS; ECO routed with 0 violations (610,853 um), finishing swaps left hold -7.2 ps and 2 slew pins (ECO's extraction); sign-off not ended
+     - -8.1 (est., global route, merged constraints)
+     - -8.1 (8 endpoints, global route)
+     - +10.0 (est., global route)
+     - 0
+     - 0 (flow's detailed route, 615,004 um)
+     - not read
+     - clean-signoff

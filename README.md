@@ -15,10 +15,18 @@ passes on the build of runs/top-finish: the bank of cc67693, laid out again
 from its clock tree with hold cells in its hold repair, and the top of
 0807411, laid out again from its clock tree and finished by the routed ECO
 and the finishing swaps. That build was made stage by stage in a kept build
-folder, not by one `make signoff` from a clean checkout, which is what signs
-the design off. Hold at the fast corner is met by 0.005 ps on one channel
-stage. The bank's routed utilization, 57.3% against the 54% at which it is
-sized, stands in `signoff/pending`.
+folder. One `make signoff` from a clean checkout, which is what signs the
+design off, has not yet run to its end (runs/clean-signoff). The clean run
+of f4ad5ea repeated the bank exactly (SIGNOFF PASS, every recorded figure
+the same) and routed the top with no violation, but its global route did
+not repeat that of the kept build (-8.1 ps against -21.4 ps before the
+detailed route). Its top reached GDS, with the ECO routed clean, but the
+finishing swaps left hold at -7.2 ps on two probe channel stages and two
+pins over the slew limit on the ECO's own extraction, and its sign-off has
+not ended. Hold at the fast corner in the kept
+build is met by 0.005 ps on one channel stage. The bank's routed
+utilization, 57.3% against the 54% at which it is sized, stands in
+`signoff/pending`.
 
 Release 1.0 is commit b27c61a (runs/release-1.0). It was built from a clean
 clone by `make signoff SIGNOFF_RELEASE=1` and `make views`, and repeated the
@@ -47,9 +55,9 @@ on the memories' typical-only timing views.
 | BIST detects faulty memory cells | every injected fault reported for its memory alone | 15 of 15 faults (stuck at 0 and 1, transition, decoder, coupling in a trie, a rule and a port memory) on RTL (53118ae) and on the routed netlists of 7cf8de9 | `make bench-faults`, 53118ae; `scripts/bist_gates.sh --faults`, 1f56e34 |
 | Coverage and mutants | 90% of lines and branches; 85% of 30, 70% of 20 in control | pass at both levels; top survivors 94 and 101, bank survivors 16 and 90 | function checks of 53118ae; mutant-survivors |
 | Four-state reset (Icarus) | no unknown control output | none | `scripts/reset_xcheck.sh`, top-finish, 0807411 |
-| Bank timing | 0 ps | setup +33.0 / +264.8 ps, hold +32.7 / +10.5 ps, slow / fast (est.); `scan_en` in shift +2,747.8 ps setup (slow), +42.4 ps hold (fast, flat); flat timing equal to sign-off in every mode | sign-off and `scripts/flat_timing.sh`, top-finish, cc67693 |
+| Bank timing | 0 ps | setup +33.0 / +264.8 ps, hold +32.7 / +10.5 ps, slow / fast (est.); `scan_en` in shift +2,747.8 ps setup (slow), +42.4 ps hold (fast, flat); flat timing equal to sign-off in every mode | sign-off and `scripts/flat_timing.sh`, top-finish, cc67693; sign-off figures repeated exactly from a clean checkout, clean-signoff, f4ad5ea |
 | Top setup at placement | no worse than -42 ps | +4.3 ps (est.) | flow's placement repair, top-tracker-merge, b9eae44 (not read again on the rebuild) |
-| Top setup and hold at global routing | 0 ps | -21.4 ps on the flow's merged constraints after three rounds of repair and reroute; hold +4.0 ps; 21 slew misses; no overflow | top-finish, 0807411 |
+| Top setup and hold at global routing | 0 ps | -21.4 ps on the flow's merged constraints after three rounds of repair and reroute; hold +4.0 ps; 21 slew misses; no overflow. From a clean checkout: -8.1 ps, hold +10.0 ps, 45 slew misses, no overflow | top-finish, 0807411; clean-signoff, f4ad5ea |
 | Top setup and hold, routed | 0 ps | after the ECO's route (its own timing): setup +3.5 ps, hold -16.6 ps on four channel stages; after the finishing swaps, in sign-off: setup +3.4 ps (slow, `result_ready`), hold +0.005 ps (fast, `u_pipe.bank_probe_lookup[7]`) (est.); flat: setup +4.4 ps, hold +0.75 ps; `scan_en` in shift +1,496.1 ps setup, +86.8 ps hold (flat) | sign-off and `scripts/flat_timing.sh`, top-finish, 0807411 |
 | Slew | at most 0.32 ns | none over; worst `wire15060/A` 0.305 ns at the slow corner | sign-off, top-finish, 0807411 |
 | Port register skew and clock pin slew | 5% of the period; 60 ps | both pass (sign-off `clocks`: 26.2 ps on `clk` against 41.7 ps, clock pins up to 39.4 ps); flat, 26.8 ps on `clk` | sign-off and `scripts/flat_timing.sh`, top-finish, 0807411 |
@@ -61,7 +69,7 @@ on the memories' typical-only timing views.
 | Static drop, sign-off load | 0.6% bank, 1.8% top | bank 0.26% VDD, 0.30% VSS; top 1.11% VDD, 1.05% VSS, on 23 VDD and 22 VSS bumps of one 50 um array | sign-off `ir`, top-finish, cc67693 and 0807411 |
 | Static drop at 1.25 times the heavier load (BIST) | 0.75% bank, 2.25% top, 3% in all | bank 0.35% VDD, 0.38% VSS; top 1.01% VDD (lookups) and 1.16% VSS (BIST); in all 1.34% VDD (lookups) and 1.54% VSS (BIST) | `scripts/bist_power.sh` and `scripts/ir_load.sh`, top-finish, 0807411 |
 | DRC, LVS, routing | clean | top: no violation after the ECO's detailed route (606,943 um); LVS, routing and drc pass at both levels | top-finish, 0807411 and cc67693 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks) | top-finish, cc67693 and 0807411 |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks), on a build made stage by stage. From a clean checkout: bank SIGNOFF PASS (28 checks); top not yet judged | top-finish, cc67693 and 0807411; clean-signoff, f4ad5ea |
 | Release bars | nothing open | bank SIGNOFF FAIL at b27c61a (gate-level fault run), SIGNOFF PASS at cc68010 on the same database; top SIGNOFF FAIL (slack, electrical, levels) | release-1.0, b27c61a and cc68010 |
 
 The specification's clock-path slew limit is not set in the constraints
