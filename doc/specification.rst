@@ -679,7 +679,8 @@ puts them back before the incremental route. A net whose pins the repair
 changed with no cell of its own changed, such as the input net of a removed
 buffer, which takes over the buffer's loads, has one of its cells moved the
 same way. Before the incremental route the access points of every pin are
-found again, as in the flow's global route, because the global router places
+found again on the detailed router's layers (M2 to M7), as in the flow's
+global route, because the global router places
 a pin at its preferred access point and a resized cell would keep those of
 its former master. The step stops if a pin of a changed net then lies outside
 the net's guides. The detailed router routes every net along its guide, and

@@ -155,6 +155,21 @@ The hold misses are probe channel stages, the same class that the kept
 build's finishing swaps had cleared to +0.005 ps. The top flow passed to
 GDS in 21,465 s, and the top's sign-off run then started.
 
+The top's sign-off run then failed ``routing`` on six nets with wire on M8::
+
+  FAIL  routing      5 of 6 items passed, 1146 s
+          fail top_layer: 6 nets above M7: key_data[18] on M8 at 1.104 493.636 um, key_data[41] on M8 at 0.272 495.900 um, key_data[45] on M8 at 1.104 493.796 um, key_data[46] on M8 at 0.400 495.900 um, net12593 on M8 at 1.168 290.196 um and 1 more
+
+The flow's detailed route of this run has no wire on M8 and the ECO's has
+2 um, all at the west edge, where the key ports are. ``pin_access`` had
+run on the global router's layers, which reach M8 (the M8 layer is given
+no capacity there, so that M7 stays open over the banks), and the detailed
+router used the ports' access points on M8. The ECO script now sets the
+detailed router's layers, M2 to M7, before ``pin_access`` and the global
+router's after it (``-top_routing_layer`` of ``pin_access`` is refused
+as deprecated, DRT-0511). That change has run on the bank's global route
+only, not on the top, and it needs the top's ECO to run again.
+
 Not run
 -------
 

@@ -427,13 +427,15 @@ eco_legalize $block $before
 # that the repair rewired, are moved off while the guides are read and put
 # back afterwards. Detailed routing then routes every net along the guides,
 # since guided nets laid over kept wires gave 767,000 violations.
-source $::env(TOP_FLOW_DIR)/global_route.tcl
 
 # Find the access points of every pin again, as the flow's global route does
 # The global router places a cell's pin at its preferred access point, and a
 # cell resized by the repair keeps the points of its former master. The
 # output of a BUFx6f resized to a BUFx24 so got a guide one gcell west of
-# its pin, and the pin check below stopped the step.
+# its pin, and the pin check below stopped the step. The points are found
+# on the detailed router's layers, since on the global router's, which reach
+# M8, ports on the west edge got points on M8 that the detailed router used.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set access_args {}
 if { [env_var_exists_and_non_empty dbProcessNode] } {
   lappend access_args -db_process_node $::env(dbProcessNode)
@@ -445,6 +447,7 @@ if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
   lappend access_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
 pin_access {*}$access_args
+source $::env(TOP_FLOW_DIR)/global_route.tcl
 
 set original [eco_original_cells]
 set rewired [eco_rewired_nets $block]

@@ -22,8 +22,9 @@ the same) and routed the top with no violation, but its global route did
 not repeat that of the kept build (-8.1 ps against -21.4 ps before the
 detailed route). Its top reached GDS, with the ECO routed clean, but the
 finishing swaps left hold at -7.2 ps on two probe channel stages and two
-pins over the slew limit on the ECO's own extraction, and its sign-off has
-not ended. Hold at the fast corner in the kept
+pins over the slew limit on the ECO's own extraction, and sign-off failed
+`routing` on six nets that the ECO routed on M8. The ECO script has a fix
+for the last that has not yet run on the top. Hold at the fast corner in the kept
 build is met by 0.005 ps on one channel stage. The bank's routed
 utilization, 57.3% against the 54% at which it is sized, stands in
 `signoff/pending`.
@@ -68,8 +69,8 @@ on the memories' typical-only timing views.
 | Scan chains | 16, within eight flops | 16 chains of 1,172 to 1,175 flops (363 to 364 at the top), 75 lockup latches at the top; shift through every chain of the routed netlists passes | `make top-check` and `scripts/scan_shift.sh`, top-finish, 0807411 |
 | Static drop, sign-off load | 0.6% bank, 1.8% top | bank 0.26% VDD, 0.30% VSS; top 1.11% VDD, 1.05% VSS, on 23 VDD and 22 VSS bumps of one 50 um array | sign-off `ir`, top-finish, cc67693 and 0807411 |
 | Static drop at 1.25 times the heavier load (BIST) | 0.75% bank, 2.25% top, 3% in all | bank 0.35% VDD, 0.38% VSS; top 1.01% VDD (lookups) and 1.16% VSS (BIST); in all 1.34% VDD (lookups) and 1.54% VSS (BIST) | `scripts/bist_power.sh` and `scripts/ir_load.sh`, top-finish, 0807411 |
-| DRC, LVS, routing | clean | top: no violation after the ECO's detailed route (606,943 um); LVS, routing and drc pass at both levels | top-finish, 0807411 and cc67693 |
-| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks), on a build made stage by stage. From a clean checkout: bank SIGNOFF PASS (28 checks); top not yet judged | top-finish, cc67693 and 0807411; clean-signoff, f4ad5ea |
+| DRC, LVS, routing | clean | top: no violation after the ECO's detailed route (606,943 um); LVS, routing and drc pass at both levels. From a clean checkout: ECO route 0 violations (610,853 um), sign-off `routing` fails on 6 nets on M8 | top-finish, 0807411 and cc67693; clean-signoff, f4ad5ea |
+| Sign-off | SIGNOFF PASS at both levels | bank SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks), on a build made stage by stage. From a clean checkout: bank SIGNOFF PASS (28 checks); top `routing` FAIL (6 nets on M8), the rest of its run not ended | top-finish, cc67693 and 0807411; clean-signoff, f4ad5ea |
 | Release bars | nothing open | bank SIGNOFF FAIL at b27c61a (gate-level fault run), SIGNOFF PASS at cc68010 on the same database; top SIGNOFF FAIL (slack, electrical, levels) | release-1.0, b27c61a and cc68010 |
 
 The specification's clock-path slew limit is not set in the constraints
