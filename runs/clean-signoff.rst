@@ -168,7 +168,7 @@ router used the ports' access points on M8. The ECO script now sets the
 detailed router's layers, M2 to M7, before ``pin_access`` and the global
 router's after it (``-top_routing_layer`` of ``pin_access`` is refused
 as deprecated, DRT-0511). That change ran on the bank's global route as far
-as its pin access (2 min 30 s at 4 threads), not on the top, and the top's
+as its pin access (2 min 30 s at 6 threads), not on the top, and the top's
 ECO needs to run again.
 
 Not run
